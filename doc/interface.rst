@@ -1,0 +1,395 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and registers of ``pdcch_blind_decoder``
+and of its partition ``polar_list_decoder``. It is complete enough to write a testbench
+from. Bit 0 is the least significant bit of every field. Reserved bits read as 0 and are
+ignored on write.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.299 ns (1.250 ns in the B-stepping)
+   * - ``rst_n``
+     - in
+     - reset of the ``clk`` domain, active low, synchronous to ``clk``
+   * - ``axi_clk``
+     - in
+     - AXI4-Lite clock, ``clk`` divided by two outside the block, rising edges aligned
+       with rising edges of ``clk``
+   * - ``axi_rst_n``
+     - in
+     - reset of the ``axi_clk`` domain, active low, synchronous to ``axi_clk``
+
+``rst_n`` must be held low for at least 8 ``clk`` cycles and ``axi_rst_n`` for at least
+4 ``axi_clk`` cycles. Either reset can be asserted alone, at any time, and the two can
+overlap in any way. Each reset is registered once at the top, and the domain is in reset
+in every cycle in which that registered copy is asserted, so a domain enters reset one
+cycle after its reset input is sampled low and leaves it one cycle after the input is
+sampled high.
+
+No handshake output completes a transfer at a clock edge at which the logic behind it is
+in reset. ``llr_ready``, ``dci_valid``, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are low in every cycle in which
+their own domain is in reset. The partition's ``cand_ready`` and ``res_valid`` follow the
+same rule with the partition's own registered copy of ``rst_n``.
+
+A reset of the ``clk`` domain alone has these effects.
+
+* The stored CORESET is discarded. Ingest waits for the next CORESET opener.
+* A search in progress ends without a done event. Candidates inside the decoders and DCIs
+  in the output queue are discarded, and a DCI whose beats were partly sent is cut off
+  (the receiver sees ``dci_valid`` fall without ``dci_last``).
+* The status registers of the ``clk`` domain read as their reset values while it is in
+  reset and afterwards until the next search ends.
+* A write to ``CONTROL`` with ``START`` set, while the ``clk`` domain is in reset, is
+  answered with SLVERR and has no effect.
+* The configuration registers keep their values.
+
+A reset of the ``axi_clk`` domain alone has these effects.
+
+* Every configuration register returns to its reset value.
+* An AXI4-Lite transaction in progress is abandoned. The master must not expect its
+  response.
+* A search in progress goes on to its end with the configuration that it copied when it
+  started, and its DCIs are sent on ``dci_*`` as usual. Its done event is not reported to
+  the ``axi_clk`` domain if the event was raised while that domain was in reset.
+* A CORESET being received goes on being received. Its geometry was copied at its opener.
+
+No reset, of one side or of both, ever creates or repeats a start command or a done event.
+
+LLR ingest
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``llr_valid``
+     - in
+     - a beat is offered
+   * - ``llr_ready``
+     - out
+     - the beat is accepted at a rising edge of ``clk`` where both are high
+   * - ``llr_data[63:0]``
+     - in
+     - the beat
+
+A beat holds ten 6-bit LLRs in two's complement, LLR ``j`` (``j`` = 0 to 9) in bits
+``6j+5`` to ``6j``, and a symbol code in bits 63 to 60. A positive LLR favours bit 0. The
+code ``1000000`` (-32) is taken as -31. A symbol code of 15 marks an opener, a beat that
+starts a new CORESET and whose LLR bits are ignored. Codes 0 to 13 give the OFDM symbol
+of the slot that the beat belongs to. Code 14 is reserved and the beat is dropped.
+
+The demapper sends, for each symbol of the slot from symbol 0 on, the data resource
+elements of the CORESET's resource blocks in increasing subcarrier order, two LLRs per
+resource element. The DM-RS resource elements (subcarriers 1, 5 and 9 of each resource
+block) are not sent. A resource block therefore carries 18 LLRs, and LLR ``18 r + 2 e + q``
+of a symbol is bit ``q`` of data resource element ``e`` of the CORESET's resource block
+``r``. Every symbol starts with a new beat, and the last beat of a symbol is padded with
+LLRs that are ignored. A symbol of ``N_RB`` resource blocks takes
+``W = ceil(18 N_RB / 10)`` beats.
+
+At an opener the ingest copies ``CORESET_GEOMETRY`` (``N_RB``, CORESET symbol count
+``S`` and first CORESET symbol ``F``, which is the length of the LTE control region) and
+restarts its count. After an opener, beats with a symbol code below ``F`` lie in the LTE
+control region and are dropped, and so are beats with a code of ``F + S`` or more. The
+beats of symbol ``F + s`` are stored in order at words ``s W`` to ``s W + W - 1`` of the
+CORESET buffer. A beat beyond the ``W`` of its symbol is dropped. When ``S W`` beats have
+been stored, the CORESET is complete and ``llr_ready`` stays low until a search of that
+CORESET has ended. Beats that arrive before the first opener, or after a search has ended
+and before the next opener, are accepted and dropped. A new opener before the CORESET is
+complete discards the beats stored so far and starts again.
+
+``llr_ready`` is high in every other cycle outside reset: the ingest accepts one beat per
+cycle.
+
+DCI output
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``dci_valid``
+     - out
+     - a beat is offered; once raised it stays high with stable data until accepted,
+       except in reset
+   * - ``dci_ready``
+     - in
+     - the beat is accepted at a rising edge of ``clk`` where both are high
+   * - ``dci_data[63:0]``
+     - out
+     - the beat
+   * - ``dci_last``
+     - out
+     - the beat is the last of its DCI
+
+Each DCI whose CRC matched one of its candidate's RNTIs is sent as a header beat followed
+by ``ceil(A / 64)`` payload beats, where ``A`` is its payload size in bits (12 to 140).
+Payload bit ``a_i`` of TS 38.212 section 7.3.1 is bit ``i mod 64`` of payload beat
+``floor(i / 64)``, and the bits above ``a_{A-1}`` in the last beat are 0. DCIs leave in
+the order in which their decoders finished, which is not the candidate order.
+
+.. list-table:: DCI header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - candidate tag (see below)
+   * - 23:16
+     - first CCE of the candidate
+   * - 39:24
+     - RNTI that matched
+   * - 42:40
+     - index of that RNTI in the candidate's RNTI list
+   * - 50:43
+     - payload size ``A``
+   * - 52:51
+     - decoder that decoded it
+   * - 63:53
+     - reserved
+
+.. list-table:: candidate tag
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 2:0
+     - candidate index ``m`` within its aggregation level
+   * - 5:3
+     - aggregation level code: 0 to 4 for 1, 2, 4, 8 and 16 CCEs
+   * - 7:6
+     - search space index
+   * - 8
+     - DCI size index (0 for ``SIZE_A0``, 1 for ``SIZE_A1``)
+   * - 15:9
+     - reserved
+
+AXI4-Lite slave
+---------------
+
+The slave follows AXI4-Lite on ``axi_clk``, with 12-bit addresses and 32-bit data. It
+accepts one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` rise
+together once both the address and the data are valid, for one cycle, and the response
+follows in the next cycle. ``s_axi_arready`` is high for one cycle once ``s_axi_arvalid``
+is high and no read response is pending, and the read data follows in the next cycle.
+Write strobes are honoured byte by byte on the read-write registers. An address that
+names no register reads 0 and ignores writes, with OKAY. A read and a write in the same
+cycle are both served, and the read returns the value from before the write. Responses
+are OKAY except where the table below says SLVERR.
+
+.. list-table:: registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5044_4344
+     - fixed identification
+   * - 0x004
+     - ``CONTROL``
+     - WO
+     - 0
+     - bit 0 ``START``: writing 1 starts a search
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``BUSY``, bit 1 ``CORESET_READY``, bit 2 ``DONE``
+   * - 0x010
+     - ``CORESET_GEOMETRY``
+     - RW
+     - 0
+     - bits 8:0 ``N_RB`` (6 to 275), bits 10:9 ``S`` (1 to 3), bits 12:11 ``F`` (0 to 3)
+   * - 0x014
+     - ``CORESET_MAPPING``
+     - RW
+     - 0
+     - bit 0 interleaved, bits 2:1 bundle size code (0: 2, 1: 3, 2: 6 REGs), bits 4:3
+       interleaver rows code (0: 2, 1: 3, 2: 6), bits 13:5 ``n_shift`` (0 to 274), bits
+       17:14 CORESET id ``p`` (0 to 15)
+   * - 0x018
+     - ``SLOT``
+     - RW
+     - 0
+     - bits 6:0 slot number ``n`` within the frame (0 to 79)
+   * - 0x01C
+     - ``SCRAMBLING``
+     - RW
+     - 0
+     - bits 15:0 ``n_ID`` (``pdcch-DMRS-ScramblingID``, or the cell identity)
+   * - 0x020
+     - ``C_RNTI``
+     - RW
+     - 0
+     - bits 15:0 C-RNTI, used by the UE-specific hash and scrambling
+   * - 0x030 to 0x03C
+     - ``RNTI_PAIR0`` to ``RNTI_PAIR3``
+     - RW
+     - 0
+     - RNTI ``2i`` in bits 15:0 and RNTI ``2i+1`` in bits 31:16 of ``RNTI_PAIRi``
+   * - 0x040 + 0x10 s
+     - ``SS_CONFIG`` (s = 0 to 3)
+     - RW
+     - 0
+     - bit 0 enable, bit 1 UE-specific (else common), bit 2 scrambled with C-RNTI and
+       ``n_ID`` (else with ``n_RNTI`` = 0 and ``n_ID``), bits 17:3 candidate counts for
+       aggregation levels 1, 2, 4, 8 and 16, three bits each from bit 3 (codes 0 to 6 mean
+       that many candidates, 7 means 8), bits 25:18 RNTI mask (bit ``k`` monitors RNTI
+       ``k``)
+   * - 0x044 + 0x10 s
+     - ``SS_SIZES`` (s = 0 to 3)
+     - RW
+     - 0
+     - bits 7:0 ``SIZE_A0``, bits 15:8 ``SIZE_A1``: DCI payload sizes (12 to 140; 0 means
+       no such size)
+   * - 0x080
+     - ``STAT_CANDIDATES``
+     - RO
+     - 0
+     - candidates decoded in the last search that ended
+   * - 0x084
+     - ``STAT_DCIS``
+     - RO
+     - 0
+     - DCIs found in the last search that ended
+   * - 0x088
+     - ``STAT_SEARCH_CYCLES``
+     - RO
+     - 0
+     - ``clk`` cycles from the start of the last search that ended to its end
+   * - 0x08C
+     - ``STAT_DECODE_MAX``
+     - RO
+     - 0
+     - most decode cycles that one candidate took in the last search that ended
+
+``BUSY`` is high from a ``START`` that was accepted to the end of its search. ``DONE`` is
+set when a search ends and cleared by the next accepted ``START``. ``CORESET_READY`` is
+high while a complete CORESET is stored. ``STATUS`` and the ``STAT_*`` registers belong
+to the ``clk`` domain and read as 0 while it is in reset.
+
+A write to ``CONTROL`` with ``START`` set is accepted, with OKAY, when the ``clk`` domain
+is out of reset and ``BUSY`` is low. It is refused with SLVERR, and has no effect, while
+``BUSY`` is high or the ``clk`` domain is in reset. An accepted ``START`` makes the
+``clk`` domain copy every configuration register. The search begins once the copy is
+made and a complete CORESET is stored, so a ``START`` may come before the CORESET's last
+beat. A search covers search spaces 0 to 3 in order, and within each the aggregation
+levels in increasing order, the candidates in increasing ``m`` and the DCI sizes in
+increasing index. A search ends when every candidate has been decoded and its result has
+reached the output queue. The DCIs that it found may still be waiting on ``dci_ready``
+then.
+
+Writes to the configuration registers during a search change only the next search.
+Writes to ``CORESET_GEOMETRY`` take effect at the next opener.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``scan_en``
+     - in
+     - 1 shifts every chain, 0 in functional mode
+   * - ``scan_in[19:0]``
+     - in
+     - chain inputs
+   * - ``scan_out[19:0]``
+     - out
+     - chain outputs
+
+Chains 0 to 15 are those of the partitions (chain ``4 d + c`` is chain ``c`` of
+``u_decoder{d}``), chain 16 holds the ``axi_clk`` registers and chains 17 to 19 the top's
+``clk`` registers. Scan flip-flops of ASAP7 have an inverting output, so each chain
+inverts its data an odd or even number of times as given in the scan chain report of the
+layout. In the RTL the scan outputs are tied low.
+
+Partition ports
+---------------
+
+``polar_list_decoder`` has ``clk``, ``rst_n``, the candidate stream ``cand_*``, the
+result stream ``res_*`` and its scan ports ``scan_en``, ``scan_in[3:0]`` and
+``scan_out[3:0]``. Both streams are valid/ready streams on ``clk`` with the rules of the
+DCI output. Every port except the scan ports is registered inside the partition.
+
+A candidate is three header beats and ``N / 8`` LLR beats, ``cand_last`` on the last.
+
+.. list-table:: candidate header beat 0
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - tag
+   * - 23:16
+     - first CCE
+   * - 33:24
+     - mother code length ``N`` (64, 128, 256 or 512)
+   * - 41:34
+     - ``K``, payload and CRC bits (36 to 164)
+   * - 52:42
+     - rate-matched length ``E`` (108 to 1728)
+   * - 56:53
+     - RNTI count (1 to 8)
+   * - 63:57
+     - reserved
+
+Header beats 1 and 2 hold the RNTIs, four in each, RNTI ``k`` in bits ``16 (k mod 4) + 15``
+to ``16 (k mod 4)`` of beat ``1 + floor(k / 4)``. RNTIs beyond the count are 0.
+
+LLR beat ``b`` holds mother code positions ``8b`` to ``8b + 7``. Position ``8b + i`` has
+its LLR in bits ``7i + 6`` to ``7i``, in two's complement from -63 to 63, and bit
+``56 + i`` is 1 when the position is in the information set (payload or CRC bit) and 0
+when it is frozen.
+
+``cand_ready`` is high whenever the partition can take a beat. The partition buffers one
+candidate while it decodes another, so it takes a new candidate while decoding.
+
+A result is a header beat, followed for a passing result by ``ceil(A / 64)`` payload beats
+in the layout of the DCI output. ``res_last`` marks the last beat, which is the header
+alone for a failed result. The partition returns exactly one result for each candidate,
+in the order in which it received them.
+
+.. list-table:: result header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - tag
+   * - 23:16
+     - first CCE
+   * - 24
+     - pass: an unmarked path matched one of the RNTIs
+   * - 27:25
+     - index of the RNTI that matched
+   * - 43:28
+     - RNTI that matched
+   * - 51:44
+     - payload size ``A`` = ``K`` - 24
+   * - 63:52
+     - decode cycles, from the first cycle of decoding to the cycle in which the header
+       is first offered, saturating at 4095
