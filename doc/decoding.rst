@@ -25,8 +25,9 @@ block ``r`` in CORESET symbol ``t``. ``N_CCE = floor(N_REG / 6)``. With bundle s
 ``j`` is bundles ``f(6 j / B)`` to ``f(6 j / B + 6 / B - 1)``. Without interleaving
 ``f(x) = x``. With interleaving (TS 38.211 section 7.3.2.2) and ``R`` rows,
 ``C = N_REG / (B R)``, ``x = c R + r`` and ``f(x) = (r C + c + n_shift) mod (N_REG / B)``.
-An interleaved geometry in which ``N_REG`` is not a multiple of ``B R`` gives candidates
-of unspecified content, and the search still ends. Since ``B`` is a multiple of ``S``, a
+An interleaved geometry in which ``N_REG`` is not a multiple of ``B R``, a bundle size
+that is not a multiple of ``S``, and a payload size outside 12 to 140 give candidates of
+unspecified content, and the search still ends. Since ``B`` is a multiple of ``S``, a
 candidate covers a set of whole resource blocks in every CORESET symbol.
 
 The candidate's ``E = 108 L`` LLRs are read symbol by symbol, and within a symbol in
@@ -88,7 +89,7 @@ complete when ``p_j`` is decided.
 List decoding
 -------------
 
-The decoder is a successive-cancellation list decoder with ``LIST_SIZE`` (8) paths over
+The decoder is a successive-cancellation list decoder with ``LIST_SIZE`` paths (8 in this design, and 4 to 8 allowed) over
 the polar code of TS 38.212 section 5.3.1.2, ``x = u G_N`` with ``G_N`` the ``n``-fold
 Kronecker power of ``[[1, 0], [1, 1]]``. Every quantity is defined on 7-bit LLRs in two's
 complement, saturated to -63 and 63.
@@ -110,8 +111,8 @@ slots inactive. At bit ``u_t`` with leaf LLR ``l``, deciding ``u_t = h`` costs 0
 * At an information or CRC bit, each active path in slot ``q`` makes two children,
   ``c = 2q + h`` for ``h`` = 0 and 1, each with the parent's metric plus its cost. The
   rank of an active child is the number of active children with a smaller metric, or the
-  same metric and a smaller ``c``. Each child of rank below 8 goes to slot equal to its
-  rank, and the others are dropped, so the active slots are always the lowest ones and in
+  same metric and a smaller ``c``. Each child of rank below ``LIST_SIZE`` goes to the slot equal to
+  its rank, and the others are dropped, so the active slots are always the lowest ones and in
   increasing metric order right after each such bit.
 * A child of ``p_j`` for ``j`` below 8 is marked failed when its decided bit differs from
   its parent's running parity bit ``j``. A mark is inherited and never cleared. A marked

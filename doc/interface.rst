@@ -48,8 +48,11 @@ A reset of the ``clk`` domain alone has these effects.
 * A search in progress ends without a done event. Candidates inside the decoders and DCIs
   in the output queue are discarded, and a DCI whose beats were partly sent is cut off
   (the receiver sees ``dci_valid`` fall without ``dci_last``).
-* The status registers of the ``clk`` domain read as their reset values while it is in
-  reset and afterwards until the next search ends.
+* ``BUSY`` and ``CORESET_READY`` read 0 while the ``clk`` domain is in reset and then
+  follow their definitions. The ``STAT_*`` registers read 0 from the reset until the next
+  search ends.
+* A ``START`` that was accepted fewer than three ``clk`` cycles before the domain enters
+  reset can be lost, as a running search is, and ``BUSY`` then reads 0 after the reset.
 * A write to ``CONTROL`` with ``START`` set, while the ``clk`` domain is in reset, is
   answered with SLVERR and has no effect.
 * The configuration registers keep their values.
@@ -59,9 +62,10 @@ A reset of the ``axi_clk`` domain alone has these effects.
 * Every configuration register returns to its reset value.
 * An AXI4-Lite transaction in progress is abandoned. The master must not expect its
   response.
+* ``DONE`` is cleared.
 * A search in progress goes on to its end with the configuration that it copied when it
-  started, and its DCIs are sent on ``dci_*`` as usual. Its done event is not reported to
-  the ``axi_clk`` domain if the event was raised while that domain was in reset.
+  started, and its DCIs are sent on ``dci_*`` as usual. If the search ends while the
+  ``axi_clk`` domain is in reset, its done event is not seen, so ``DONE`` stays 0.
 * A CORESET being received goes on being received. Its geometry was copied at its opener.
 
 No reset, of one side or of both, ever creates or repeats a start command or a done event.
@@ -102,7 +106,8 @@ LLRs that are ignored. A symbol of ``N_RB`` resource blocks takes
 
 At an opener the ingest copies ``CORESET_GEOMETRY`` (``N_RB``, CORESET symbol count
 ``S`` and first CORESET symbol ``F``, which is the length of the LTE control region) and
-restarts its count. After an opener, beats with a symbol code below ``F`` lie in the LTE
+restarts its count. An opener that finds ``S`` = 0 or ``N_RB`` outside 6 to 275 stores
+nothing, and the beats that follow are dropped until the next opener. After an opener, beats with a symbol code below ``F`` lie in the LTE
 control region and are dropped, and so are beats with a code of ``F + S`` or more. The
 beats of symbol ``F + s`` are stored in order at words ``s W`` to ``s W + W - 1`` of the
 CORESET buffer. A beat beyond the ``W`` of its symbol is dropped. When ``S W`` beats have
@@ -111,7 +116,7 @@ CORESET has ended. Beats that arrive before the first opener, or after a search 
 and before the next opener, are accepted and dropped. A new opener before the CORESET is
 complete discards the beats stored so far and starts again.
 
-``llr_ready`` is high in every other cycle outside reset: the ingest accepts one beat per
+``llr_ready`` is high in all other cycles outside reset: the ingest accepts one beat per
 cycle.
 
 DCI output
@@ -283,10 +288,11 @@ are OKAY except where the table below says SLVERR.
      - 0
      - most decode cycles that one candidate took in the last search that ended
 
-``BUSY`` is high from a ``START`` that was accepted to the end of its search. ``DONE`` is
-set when a search ends and cleared by the next accepted ``START``. ``CORESET_READY`` is
-high while a complete CORESET is stored. ``STATUS`` and the ``STAT_*`` registers belong
-to the ``clk`` domain and read as 0 while it is in reset.
+``BUSY`` is high from a ``START`` that was accepted to the end of its search.
+``CORESET_READY`` is high while a complete CORESET is stored. Both belong to the ``clk``
+domain, as do the ``STAT_*`` registers. ``DONE`` belongs to the ``axi_clk`` domain. It is
+set by the done event that the ``clk`` domain raises when a search ends, and cleared by
+the next accepted ``START`` and by a reset of the ``axi_clk`` domain.
 
 A write to ``CONTROL`` with ``START`` set is accepted, with OKAY, when the ``clk`` domain
 is out of reset and ``BUSY`` is low. It is refused with SLVERR, and has no effect, while
@@ -333,7 +339,11 @@ Partition ports
 ``polar_list_decoder`` has ``clk``, ``rst_n``, the candidate stream ``cand_*``, the
 result stream ``res_*`` and its scan ports ``scan_en``, ``scan_in[3:0]`` and
 ``scan_out[3:0]``. Both streams are valid/ready streams on ``clk`` with the rules of the
-DCI output. Every port except the scan ports is registered inside the partition.
+DCI output. Every port except the scan ports is registered inside the partition. The partition
+registers ``rst_n`` once more, so it enters and leaves reset one cycle after the top's
+``clk`` domain. The top's own handshake outputs toward a partition (``cand_valid`` and
+``res_ready``) are low while the top's ``clk`` domain is in reset, so no transfer between
+the levels completes while either side is in reset.
 
 A candidate is three header beats and ``N / 8`` LLR beats, ``cand_last`` on the last.
 
@@ -347,7 +357,7 @@ A candidate is three header beats and ``N / 8`` LLR beats, ``cand_last`` on the 
    * - 23:16
      - first CCE
    * - 33:24
-     - mother code length ``N`` (64, 128, 256 or 512)
+     - mother code length ``N`` (128, 256 or 512)
    * - 41:34
      - ``K``, payload and CRC bits (36 to 164)
    * - 52:42

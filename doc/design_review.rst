@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by three independent reviews that had only the
+requirements and the plan, worked concrete cases through it and reported each fault with
+its failing case. Cases 1 to 12 come from that review and cases 13 to 17 from a second
+review of the fixed plan. The testbench runs named below are planned and have not run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A start toggle is 1 on both sides. ``rst_n`` alone clears the ``clk`` side's copy,
+       and after release that side sees a new start and searches the old buffer again,
+       which repeats DCIs. ``axi_rst_n`` alone starts a search with the reset
+       configuration.
+     - serious
+     - A side in reset loads its copy of each received toggle from the sender
+       (completed by case 13).
+     - run test=reset_clk and test=reset_axi of the top testbench, each after an odd
+       number of starts and in each cycle of a command and of an event crossing
+   * - 2
+     - ``rst_n`` is sampled low, and ``llr_ready`` is still high at the edge at which the
+       ingest resets, so a beat is accepted and lost. An AXI4-Lite write accepted at that
+       edge is never answered.
+     - serious
+     - Each handshake output is the AND of its flip-flop and the inverted registered
+       reset.
+     - run test=reset_clk and test=reset_axi in mid-traffic on every interface, with an
+       assertion that no handshake completes in reset
+   * - 3
+     - A register with a reset value sits behind a clock gate whose enable comes from
+       idle control state. It gets no edge during reset, and ``dci_valid`` is unknown
+       afterwards.
+     - serious
+     - The ``clock_gate`` wrapper opens while its domain is in reset.
+     - four-state simulation after reset; run test=reset_both on the netlist from random
+       start states, planned for the trial netlist
+   * - 4
+     - A path memory must hold 511 internal LLRs and 511 partial sums, 4,599 bits at
+       8-bit LLRs, but a 64x64 holds 4,096.
+     - serious
+     - LLRs are 7 bits, so a word holds eight LLRs and eight flag bits and the stages of
+       8 LLRs or more fit in 63 words. The three smallest stages are flip-flops.
+     - reference model error rate at 7 bits against wider LLRs; flip-flop count of the
+       first synthesis, planned for the trial netlist
+   * - 5
+     - CRC bits pruned by their running parity leave each parent one passing child, so
+       eight paths pass all 24 checks and noise comes back as DCIs in almost every
+       decode.
+     - serious
+     - CRC bits branch like information bits. Failing children are marked and kept,
+       decoding stops when all are marked, and only an unmarked path can be output.
+     - run test=noise of the top testbench (noise and other handsets' DCIs give no
+       output); reference model false-alarm rate
+   * - 6
+     - A candidate header carries one RNTI, but a candidate is monitored for several, so
+       DCIs are lost or each RNTI costs a decode (79,200 cycles a slot instead of
+       26,400).
+     - serious
+     - The header carries up to eight RNTIs. The 16 masked CRC bits come last, so one
+       decode is matched against the whole list.
+     - run test=rnti_list, one candidate carrying each RNTI of its list in turn
+   * - 7
+     - Keeping 8 of 16 metrics with a sorting network takes seven or more
+       compare-exchange levels, about 3,100 ps in RVT and 2,070 ps in SLVT, against
+       2,130 ps for two cycles at 1.299 ns and 2,036 ps at 1.250 ns.
+     - serious
+     - Rank selector. All 120 pairs are compared in the first cycle, and the win counts,
+       rank selection and pointer update follow in the second.
+     - placed timing run of the partition at the slow corner at 1.299 and 1.250 ns,
+       planned for the trial netlist
+   * - 8
+     - A CORESET symbol carries 18 ``N_RB`` LLRs, rarely a multiple of ten, so a beat
+       can hold LLRs of two symbols. Dropping or keeping it shifts every later word and
+       all candidates fail their CRC.
+     - serious
+     - Each symbol starts a new beat and its last beat is padded, ``ceil(1.8 N_RB)``
+       words a symbol.
+     - run test=coreset_sizes, CORESETs of 6, 48 and 275 RBs with 1 to 3 LTE control
+       symbols
+   * - 9
+     - The stitched netlist drives ``scan_out`` where the RTL ties it low, and a
+       registered ``scan_en`` would be shifted through its own flip-flop.
+     - minor
+     - Scan ports are not registered. Equivalence holds ``scan_en`` at 0 and leaves the
+       scan outputs out, with written reasons.
+     - equivalence run of each level, planned for the trial netlist; scan shift
+       simulation through every chain, planned for the first full pass
+   * - 10
+     - The pins of ``u_decoder3`` are up to 240 um from the dispatcher, and its results
+       would travel 300 to 360 um unregistered to a result queue on the south edge.
+     - minor
+     - Result queue beside the dispatcher, slices next to each partition's pins, one more
+       register before the DCI pins.
+     - placed timing run of the top and flat timing across the hierarchy, planned for
+       the first full pass
+   * - 11
+     - The mother-code accumulators (4,096 bits) and the information-set cache (up to
+       3,840 bits) as flip-flops would take over half of the top's cell area and push
+       it above 52%.
+     - minor
+     - Both are kept in the CORESET buffer above the largest CORESET.
+     - flip-flop count of the top's first synthesis, planned for the trial netlist
+   * - 12
+     - The UE-specific hash needs the slot number, which neither the registers nor the
+       beats carried.
+     - minor
+     - The configuration carries the slot number.
+     - run test=slots, candidates in two slots with different hashes
+   * - 13
+     - A reset of the sending domain alone changes its toggle while the receiver is
+       running, which creates a false command or event. The toggle rule of case 1
+       covered only the receiver.
+     - serious
+     - Each sending toggle resets to 0, and a receiver loads the toggle without acting
+       while either domain's registered reset is asserted.
+     - run test=reset_clk, test=reset_axi and test=reset_both at the minimum reset
+       lengths, from random start states and in each cycle of a crossing
+   * - 14
+     - Reading a candidate's LLRs in CCE or REG order gives the wrong bit order when the
+       CORESET has more than one symbol or is interleaved, and those candidates fail
+       their CRC.
+     - serious
+     - Read symbol by symbol in ascending resource block order over all the candidate's
+       resource blocks (TS 38.211, section 7.3.2.5).
+     - run test=vectors, with vectors from an independent transmitter model
+   * - 15
+     - Nothing marks where a CORESET begins and ends in the ingest stream.
+     - serious
+     - An opener beat with symbol code 15 copies the ingest geometry and restarts the
+       count. ``llr_ready`` is held low after the last expected beat until the search
+       ends.
+     - run test=opener, openers before, inside and after a CORESET
+   * - 16
+     - The skew between the ``clk`` and ``axi_clk`` ports was taken as zero, although
+       every path between the clocks is a single-cycle path.
+     - serious
+     - A limit of 20 ps either way is stated for the integrator and applied in timing as
+       a source latency on ``axi_clk`` in both directions.
+     - placed timing run of the top, planned for the trial netlist
+   * - 17
+     - The top's IR-drop analysis had no current for the four partitions, and the grid
+       cannot change after the base database is frozen.
+     - serious
+     - Each partition instance counts at the top with the power of its own sign-off run,
+       the default for a hardened block, and the M7 grid is sized with it at 800 MHz
+       before the base database is frozen.
+     - IR-drop check of the top, planned for the first full pass
+
+One review also noted that a list size other than 8 changes the macro count. The plan keeps
+one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros.
