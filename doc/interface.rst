@@ -61,7 +61,8 @@ A reset of the ``axi_clk`` domain alone has these effects.
 
 * Every configuration register returns to its reset value.
 * An AXI4-Lite transaction in progress is abandoned. The master must not expect its
-  response.
+  response. A ``START`` whose write completed in the cycle in which the domain enters
+  reset is lost with its response.
 * ``DONE`` is cleared.
 * A search in progress goes on to its end with the configuration that it copied when it
   started, and its DCIs are sent on ``dci_*`` as usual. If the search ends while the
@@ -146,7 +147,8 @@ Each DCI whose CRC matched one of its candidate's RNTIs is sent as a header beat
 by ``ceil(A / 64)`` payload beats, where ``A`` is its payload size in bits (12 to 140).
 Payload bit ``a_i`` of TS 38.212 section 7.3.1 is bit ``i mod 64`` of payload beat
 ``floor(i / 64)``, and the bits above ``a_{A-1}`` in the last beat are 0. DCIs leave in
-the order in which their decoders finished, which is not the candidate order.
+the order in which their decoders finished, which is not the candidate order. Beats of one
+DCI can be separated by cycles in which ``dci_valid`` is low.
 
 .. list-table:: DCI header beat
    :header-rows: 1
@@ -271,22 +273,25 @@ are OKAY except where the table below says SLVERR.
      - ``STAT_CANDIDATES``
      - RO
      - 0
-     - candidates decoded in the last search that ended
+     - bits 9:0, candidates decoded in the last search that ended
    * - 0x084
      - ``STAT_DCIS``
      - RO
      - 0
-     - DCIs found in the last search that ended
+     - bits 9:0, DCIs found in the last search that ended
    * - 0x088
      - ``STAT_SEARCH_CYCLES``
      - RO
      - 0
-     - ``clk`` cycles from the start of the last search that ended to its end
+     - ``clk`` cycles of the last search that ended, from the cycle in which candidate
+       extraction starts (the configuration copied and the CORESET complete) to the cycle
+       in which the search ends, both counted, saturating at 2^32 - 1
    * - 0x08C
      - ``STAT_DECODE_MAX``
      - RO
      - 0
-     - most decode cycles that one candidate took in the last search that ended
+     - bits 11:0, most decode cycles that one candidate took in the last search that
+       ended
 
 ``BUSY`` is high from a ``START`` that was accepted to the end of its search.
 ``CORESET_READY`` is high while a complete CORESET is stored. Both belong to the ``clk``
@@ -294,7 +299,9 @@ domain, as do the ``STAT_*`` registers. ``DONE`` belongs to the ``axi_clk`` doma
 set by the done event that the ``clk`` domain raises when a search ends, and cleared by
 the next accepted ``START`` and by a reset of the ``axi_clk`` domain.
 
-A write to ``CONTROL`` with ``START`` set is accepted, with OKAY, when the ``clk`` domain
+``START`` is taken from byte lane 0, so a write without ``s_axi_wstrb[0]`` does nothing
+and is answered with OKAY. Address bits 1 and 0 are ignored. A write to ``CONTROL`` with
+``START`` set is accepted, with OKAY, when the ``clk`` domain
 is out of reset and ``BUSY`` is low. It is refused with SLVERR, and has no effect, while
 ``BUSY`` is high or the ``clk`` domain is in reset. An accepted ``START`` makes the
 ``clk`` domain copy every configuration register. The search begins once the copy is
