@@ -1,0 +1,45 @@
+project_dir := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+top_dir := $(project_dir)/flow/pdcch_blind_decoder
+
+export PLATFORM = asap7
+export DESIGN_NAME = pdcch_blind_decoder
+export DESIGN_NICKNAME = pdcch_blind_decoder
+
+# sources and constraints
+# the decoder is a hardened partition here, read through its views
+export VERILOG_FILES ?= $(sort $(wildcard $(project_dir)/rtl/top/*.sv)) \
+                        $(sort $(wildcard $(project_dir)/rtl/extractor/*.sv)) \
+                        $(project_dir)/rtl/common/clock_gate.sv \
+                        $(project_dir)/rtl/common/sram_256x64.sv
+export SDC_FILE ?= $(project_dir)/constraints/pdcch_blind_decoder.sdc
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export PARTITION_VIEWS ?= $(project_dir)/build/polar_list_decoder/views
+bank_lef = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+bank_lib = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(bank_lef) $(PARTITION_VIEWS)/polar_list_decoder.lef
+export ADDITIONAL_LIBS = $(bank_lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(bank_lib) $(PARTITION_VIEWS)/polar_list_decoder_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(bank_lib) $(PARTITION_VIEWS)/polar_list_decoder_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# a 370 um square, less the northeast quarter
+export DIE_AREA = 0 0 370 370
+export CORE_AREA = 1.08 1.08 368.92 368.92
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FOOTPRINT_TCL = $(top_dir)/pins.tcl
+export POST_FLOORPLAN_TCL = $(top_dir)/floorplan.tcl
+export SCAN_SWAP_TCL = $(project_dir)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(top_dir)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PRE_TAPCELL_TCL = $(top_dir)/rows.tcl
+export PDN_TCL = $(top_dir)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.56

@@ -1,0 +1,32 @@
+# one corner a session: with several corners loaded, every view takes the slow
+# corner's clock-to-output and hides hold misses at the top
+set corner $::env(VIEW_CORNER)
+set name $::env(DESIGN_NAME)
+set cells [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES} $corner]
+foreach library [concat $::env($cells) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# the model would count the driving cell of the clock port into every arc, so the
+# partition's constraints are read without set_driving_cell
+file mkdir $::env(VIEW_DIR)
+set source [open $::env(SDC_FILE)]
+set constraints [open $::env(VIEW_DIR)/${name}_views.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match *set_driving_cell* $line]} {
+        puts $constraints $line
+    }
+}
+close $source
+close $constraints
+read_sdc $::env(VIEW_DIR)/${name}_views.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/${name}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}

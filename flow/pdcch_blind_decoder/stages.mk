@@ -1,0 +1,80 @@
+# top level, with the four decoder copies as hardened macros
+top := pdcch_blind_decoder
+top_work := $(CURDIR)/build/$(top)
+top_results := $(top_work)/results/asap7/$(top)/base
+top_logs := $(top_work)/logs/asap7/$(top)/base
+top_reports := $(top_work)/reports/asap7/$(top)/base
+top_netlist := $(top_results)/1_2_yosys.v
+top_synthesized := $(top_results)/1_synth.odb
+top_sources ?= $(wildcard rtl/top/*.sv rtl/extractor/*.sv) rtl/common/clock_gate.sv rtl/common/sram_256x64.sv
+top_sdc ?= constraints/$(top).sdc
+
+partition_views := $(partition_work)/views
+view_corners := slow fast typical
+partition_libs := $(foreach corner,$(view_corners),$(partition_views)/$(partition)_$(corner).lib)
+partition_placed := $(partition_results)/3_place.odb
+
+top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(top)/config.mk \
+	WORK_HOME=$(top_work) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(flow_dont_use)' \
+	VERILOG_FILES='$(abspath $(top_sources))' \
+	SDC_FILE=$(abspath $(top_sdc)) \
+	PARTITION_VIEWS=$(partition_views) \
+	$(flow_programs) \
+	-o $(top_netlist) -o $(top_results)/1_2_yosys.sdc
+
+.PHONY: top-views top-synth top-floorplan top-place top-check top-picture top-feeds clean-top
+
+# partition views from the placed partition, one session a corner
+top-views: $(partition_views)/$(partition).lef $(partition_libs)
+
+$(partition_views)/$(partition).lef $(partition_libs) &: $(partition_placed) flow/$(top)/partition_views.tcl constraints/$(partition).sdc
+	for corner in $(view_corners); do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(partition_views) \
+		$(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/$(top)/partition_views.tcl RUN_LOG_NAME_STEM=3_views_$$corner || exit 1; \
+	done
+
+$(partition_placed):
+	$(MAKE) --no-print-directory place
+
+# synthesis against the slow views; the database is made again whenever synthesis runs
+top-synth: $(top_synthesized)
+
+$(top_synthesized): $(top_sources) $(top_sdc) $(partition_views)/$(partition).lef $(partition_libs) tools/synth.tcl flow/$(top)/config.mk
+	mkdir -p $(top_results) $(top_logs) $(top_reports)
+	$(top_flow) $(synthesize) 2>&1 | tee $(top_logs)/1_2_yosys.log
+	cp $(top_sdc) $(top_results)/1_2_yosys.sdc
+	$(top_flow) do-1_synth
+	mkdir -p $(top_work)/synth
+	cp $(top_netlist) $(top_work)/synth/netlist.v
+
+top-floorplan: top-synth
+	$(top_flow) floorplan
+
+top-place: top-floorplan
+	$(top_flow) place
+	CONSTRAINTS_FILE=$(abspath $(top_sdc)) \
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=3_check_placed
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed
+	mkdir -p $(top_work)/place
+	cp $(top_results)/3_place.def $(top_work)/place/placed.def
+
+top-check: top-place
+	CHECK_DEF=$(top_results)/3_place.def \
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/tests/check_top_floorplan.tcl RUN_LOG_NAME_STEM=3_check_top_floorplan
+
+top-picture: top-place
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(top_results)/3_place.def \
+	PICTURE=$(top_work)/$(top)_placed.png \
+	$(top_flow) run OPENROAD_EXE=$(shell command -v openroad) \
+		RUN_SCRIPT=$(CURDIR)/flow/$(top)/image.tcl RUN_LOG_NAME_STEM=3_picture
+
+# feed points for the static IR-drop check, where the parent's M8 straps cross the M7 straps
+top-feeds: top-place
+	DEF_FILE=$(top_results)/3_place.def FEED_POINTS=$(top_work)/place/power_sources.toml \
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/$(top)/feed_points.tcl RUN_LOG_NAME_STEM=3_feed_points
+
+clean-top:
+	rm -rf $(top_work)
