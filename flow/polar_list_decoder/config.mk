@@ -1,0 +1,49 @@
+project_dir := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+partition_dir := $(project_dir)/flow/polar_list_decoder
+
+export PLATFORM = asap7
+export DESIGN_NAME = polar_list_decoder
+export DESIGN_NICKNAME = polar_list_decoder
+
+# sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(project_dir)/rtl/decoder/*.sv)) \
+                        $(project_dir)/rtl/common/clock_gate.sv \
+                        $(project_dir)/rtl/common/regfile_64x64.sv \
+                        $(project_dir)/rtl/common/regfile_128x64.sv
+export SDC_FILE = $(project_dir)/constraints/polar_list_decoder.sdc
+export CONSTRAINTS_FILE = $(SDC_FILE)
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+regfile_names = fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(regfile_names),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(regfile_names),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# 1600 sites by 482 rows, with 1.08 um from die to core on every side
+export DIE_AREA = 0 0 88.56 132.3
+export CORE_AREA = 1.08 1.08 87.48 131.22
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export FOOTPRINT_TCL = $(partition_dir)/pins.tcl
+export POST_FLOORPLAN_TCL = $(project_dir)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(partition_dir)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(partition_dir)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.56
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(partition_dir)/pre_cts.tcl
+export POST_CTS_TCL = $(partition_dir)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,157 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures {}
+proc microns {value} {
+    ord::dbu_to_microns $value
+}
+
+# flow settings
+set top_layer M6
+if {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
+    lappend failures "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not $top_layer"
+}
+if {"DFFHQx4_ASAP7*" ni $::env(DONT_USE_CELLS)} {
+    lappend failures "DONT_USE_CELLS lacks DFFHQx4, which has no scan twin"
+}
+
+# supply wires up to the top layer
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                lappend failures "supply wire of [$net getName] on [$layer getName]"
+                break
+            }
+        }
+    }
+}
+
+# pins: signals on the south edge, supplies on the top layer
+set die [$block getDieArea]
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$term getSigType] in {POWER GROUND}} {
+                if {$layer ne $top_layer} {
+                    lappend failures "supply pin [$term getName] on $layer"
+                }
+            } elseif {[$box yMin] != [$die yMin]} {
+                lappend failures "pin [$term getName] is not on the south edge"
+            } elseif {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend failures "pin [$term getName] on $layer"
+            }
+        }
+    }
+}
+
+# macros
+# a regfile's pins are on the left edge of its master; path memories stand on the core's east and west edges
+set core [$block getCoreArea]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set edge_gap [ord::microns_to_dbu 0.1]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    lappend macros $inst
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    switch [$inst getOrient] {
+        R0 - MX {
+            set facing [expr {$middle > $centre}]
+        }
+        MY - R180 {
+            set facing [expr {$middle < $centre}]
+        }
+        default {
+            set facing 0
+        }
+    }
+    if {!$facing} {
+        lappend failures "macro $name ([$inst getOrient]) does not face the centre"
+    }
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        set west [expr {[$box xMin] - [$core xMin]}]
+        set east [expr {[$core xMax] - [$box xMax]}]
+        if {min($west, $east) > $edge_gap} {
+            lappend failures "path memory $name stands [microns [expr {min($west, $east)}]] um from the core's edge"
+        }
+    }
+}
+
+# keep-outs: no cell in a macro's halo
+set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+set cell_area 0.0
+set macro_area 0.0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getType] eq "BLOCK"} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {![string match CORE* [$master getType]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo_x && [$keep xMin] - $halo_x < [$box xMax]
+            && [$box yMin] < [$keep yMax] + $halo_y && [$keep yMin] - $halo_y < [$box yMax]} {
+            lappend failures "cell [$inst getName] inside the halo of [$macro getName]"
+        }
+    }
+
+    # scan: every flip-flop is a scan flop with its enable on scan_en
+    set cell [$master getName]
+    if {[regexp {^(DFF|DHL|DLL|SDFL)} $cell]} {
+        lappend failures "flip-flop [$inst getName] ($cell) has no scan"
+    } elseif {[string match SDFH* $cell] || [string match ICG* $cell]} {
+        set enable [$inst findITerm SE]
+        set inversions 0
+        while {1} {
+            set net [$enable getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+                break
+            }
+            incr inversions [expr {$kind eq "INV"}]
+            set enable [[$driver getInst] findITerm A]
+        }
+        if {$net eq "NULL" || $inversions % 2 || "scan_en" ni [lmap term [$net getBTerms] {$term getName}]} {
+            lappend failures "scan enable of [$inst getName] does not come from scan_en"
+        }
+        if {[string match SDFH* $cell]} {
+            incr scan_flops
+        }
+    }
+}
+
+# utilization of cells, taps and macros
+# below 40% the core is larger than the clock tree and repair can fill
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {$utilization > 52.0 || $utilization < 40.0} {
+    lappend failures [format "utilization %.1f%% outside 40 to 52%%" $utilization]
+}
+
+puts [format "utilization %.1f%%, %d macros, %d scan flops" $utilization [llength $macros] $scan_flops]
+if {[llength $failures]} {
+    puts [join [lrange $failures 0 49] \n]
+    error "floorplan and scan targets: [llength $failures] faults"
+}
+puts "floorplan and scan targets are met"
