@@ -250,6 +250,7 @@ module pdcch_blind_decoder (
     candidate_extractor u_extractor (
         .clk             (clk),
         .rst_n           (clk_domain_rst_n),
+        .scan_en         (scan_en),
         .start           (extractor_start),
         .done            (extractor_done),
         .candidate_total (candidate_total),
