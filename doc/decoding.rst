@@ -17,7 +17,10 @@ with ``floor(N_CCE / L)`` = 0 has no candidates. ``Y`` is 0 for a common search 
 For a UE-specific one ``Y`` is ``Y_n`` with ``Y_{-1}`` = C-RNTI,
 ``Y_k = (A_p Y_{k-1}) mod 65537``, and ``A_p`` = 39827, 39829 or 39839 for ``p mod 3``
 = 0, 1 or 2. Each candidate is decoded once for each configured DCI size of its search
-space, with the RNTIs that the search space's mask selects, in increasing RNTI index.
+space, with the RNTIs that the search space's mask selects, in increasing RNTI index. A
+search space whose RNTI mask is 0 gives no candidates. A DCI size with ``K`` larger than
+``E`` gives candidates of unspecified content at that aggregation level, which are still
+decoded and counted.
 
 The CORESET has ``N_REG = N_RB S`` REGs, numbered time first: REG ``r S + t`` is resource
 block ``r`` in CORESET symbol ``t``. ``N_CCE = floor(N_REG / 6)``. With bundle size

@@ -92,7 +92,7 @@ LLR ingest
 
 A beat holds ten 6-bit LLRs in two's complement, LLR ``j`` (``j`` = 0 to 9) in bits
 ``6j+5`` to ``6j``, and a symbol code in bits 63 to 60. A positive LLR favours bit 0. The
-code ``1000000`` (-32) is taken as -31. A symbol code of 15 marks an opener, a beat that
+code ``100000`` (-32) is taken as -31. A symbol code of 15 marks an opener, a beat that
 starts a new CORESET and whose LLR bits are ignored. Codes 0 to 13 give the OFDM symbol
 of the slot that the beat belongs to. Code 14 is reserved and the beat is dropped.
 
@@ -273,7 +273,8 @@ are OKAY except where the table below says SLVERR.
      - ``STAT_CANDIDATES``
      - RO
      - 0
-     - bits 9:0, candidates decoded in the last search that ended
+     - bits 9:0, decodes in the last search that ended, one for each candidate and
+       DCI size
    * - 0x084
      - ``STAT_DCIS``
      - RO
@@ -400,7 +401,8 @@ in the order in which it received them.
    * - 23:16
      - first CCE
    * - 24
-     - pass: an unmarked path matched one of the RNTIs
+     - pass: an unmarked path matched one of the RNTIs (the RNTI fields below are 0 in a
+       failed result)
    * - 27:25
      - index of the RNTI that matched
    * - 43:28
@@ -408,5 +410,6 @@ in the order in which it received them.
    * - 51:44
      - payload size ``A`` = ``K`` - 24
    * - 63:52
-     - decode cycles, from the first cycle of decoding to the cycle in which the header
-       is first offered, saturating at 4095
+     - decode cycles, from the cycle after the partition takes a loaded candidate to the
+       cycle in which the header is first offered, saturating at 4095; a result held back
+       by ``res_ready`` before its header is offered counts the wait too
