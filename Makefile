@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/flow.mk
+include tools/equivalence.mk
 
 # partition
 partition := polar_list_decoder
@@ -26,7 +27,7 @@ partition_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(flow_programs) \
 	-o $(partition_netlist) -o $(partition_results)/1_2_yosys.sdc
 
-.PHONY: ci synth floorplan place cts partition-picture check-floorplan clean-partition
+.PHONY: ci synth floorplan place cts partition-picture pictures check-floorplan equiv-place clean-partition
 
 ci:
 	tests/ci_steps.sh
@@ -58,6 +59,10 @@ cts: place
 check-floorplan: place
 	$(partition_flow) run RUN_SCRIPT=$(CURDIR)/tests/check_partition_targets.tcl RUN_LOG_NAME_STEM=3_check_targets
 
+# the placed partition, scan flops included, against its RTL
+equiv-place: place
+	$(prove_placed)
+
 partition-picture: place
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(partition_results)/3_place.def \
 	PICTURE=$(partition_work)/$(partition)_placed.png \
@@ -68,3 +73,9 @@ clean-partition:
 	rm -rf $(partition_work)
 
 -include flow/pdcch_blind_decoder/stages.mk
+
+# small copies of the placed pictures for the records; PIL comes with the system's Python
+pictures: partition-picture top-picture
+	mkdir -p runs/pictures
+	/usr/bin/python3 flow/common/small_picture.py $(partition_work)/$(partition)_placed.png runs/pictures/$(partition)_placed.png 360
+	/usr/bin/python3 flow/common/small_picture.py $(top_work)/$(top)_placed.png runs/pictures/$(top)_placed.png 560

@@ -55,8 +55,11 @@ set_output_delay {*}$outside -max $stream_budget $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # scan
+# scan_en crosses the top to all four copies before it fans out here, so it gets the streams' split
+set_input_delay {*}$outside -max $stream_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set scan_budget [expr {0.4 * $period}]
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

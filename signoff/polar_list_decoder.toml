@@ -16,14 +16,6 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
 name = "*"
 modes = ["scan_shift"]
 input_pct = [0, 40]

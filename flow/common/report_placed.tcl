@@ -15,6 +15,14 @@ puts $report [format "setup WNS, slow       %8.1f ps (%.1f%% of the period)" $wo
 puts $report [format "setup TNS, slow       %8.1f ps" $total]
 puts $report [format "hold WNS, fast        %8.1f ps (before the clock tree)" $hold]
 
+# the same with scan_en held at 0, as the functional sign-off mode has it; the flow itself
+# leaves scan_en free so that shift paths get hold repair
+set_case_analysis 0 [get_ports scan_en]
+set functional [worst_slack -max -corner slow]
+puts $report [format "setup WNS, slow, func %8.1f ps (scan_en at 0)" $functional]
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/3_placed_func_paths.rpt
+unset_case_analysis [get_ports scan_en]
+
 # cells, threshold voltages and utilization
 set cells 0
 set physical 0

@@ -27,9 +27,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(bank_lib) $(PARTITION_VIEWS)/pola
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# a 370 um square, less the northeast quarter
-export DIE_AREA = 0 0 370 370
-export CORE_AREA = 1.08 1.08 368.92 368.92
+# a 372.6 um square, less the northeast quarter
+export DIE_AREA = 0 0 372.6 372.6
+export CORE_AREA = 1.08 1.08 371.52 371.52
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(top_dir)/pins.tcl

@@ -91,8 +91,8 @@ set bank_track [pin_pitch $bank_master]
 # pairs, so that every strap over a bank lands whole on its M4 supply stripes
 set ingest_width 27.0
 set bank_channel 19.98
-set bank_bottom 4.32
-set bank_gap 3.36
+set bank_bottom 1.2
+set bank_gap 1.2
 set strap_pitch 5.4
 set strap_clearance 2.0
 set bank_pitch [expr {$bank_height + $bank_gap}]

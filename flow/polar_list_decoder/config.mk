@@ -25,9 +25,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# 1600 sites by 482 rows, with 1.08 um from die to core on every side
-export DIE_AREA = 0 0 88.56 132.3
-export CORE_AREA = 1.08 1.08 87.48 131.22
+# 1567 sites by 471 rows, with 1.08 um from die to core on every side; sized from the first
+# placement at list size 5 (5,586 um2 of cells, taps and macros) for 52% utilization
+export DIE_AREA = 0 0 86.778 129.33
+export CORE_AREA = 1.08 1.08 85.698 128.25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(partition_dir)/pins.tcl

@@ -1,5 +1,5 @@
 module crc_checker #(
-    parameter int LIST_SIZE = 8
+    parameter int LIST_SIZE = 5
 ) (
     input  logic                           clk,
     input  logic                           in_reset,

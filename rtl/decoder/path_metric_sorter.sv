@@ -1,5 +1,5 @@
 module path_metric_sorter #(
-    parameter int LIST_SIZE = 8
+    parameter int LIST_SIZE = 5
 ) (
     input  logic                                clk,
     input  logic                                in_reset,

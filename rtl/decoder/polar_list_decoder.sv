@@ -1,5 +1,5 @@
 module polar_list_decoder #(
-    parameter int LIST_SIZE = 8
+    parameter int LIST_SIZE = 5
 ) (
     input  logic        clk,
     input  logic        rst_n,

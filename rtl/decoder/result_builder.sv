@@ -1,5 +1,5 @@
 module result_builder #(
-    parameter int LIST_SIZE = 8
+    parameter int LIST_SIZE = 5
 ) (
     input  logic                            clk,
     input  logic                            in_reset,

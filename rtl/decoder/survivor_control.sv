@@ -1,5 +1,5 @@
 module survivor_control #(
-    parameter int LIST_SIZE = 8
+    parameter int LIST_SIZE = 5
 ) (
     input  logic                                clk,
     input  logic                                in_reset,

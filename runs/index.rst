@@ -1,0 +1,75 @@
+Runs
+====
+
+Every run that decided something has a record below. Figures are from the slow corner
+(SS, 0.63 V, 100 C) with 5% derates on cells and nets, 10% on the typical-only macro views,
+and 35 ps of setup uncertainty, with ideal clocks before the clock tree. Timing that rests on
+the macros' typical-only views is an estimate.
+
+.. list-table:: runs
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - list-size synthesis
+     - partition
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,110 to 8,052 (cells, by list size)
+   * - trial placement 1
+     - partition, list size 4
+     - placement
+     - 78.6
+     - 0
+     - -5.9
+     - not routed
+     - not routed
+     - 8,894 core, 51.9%
+   * - trial placement 1
+     - top, 356.4 um outline
+     - placement
+     - -225.7 (flow mode, ``scan_en``)
+     - -19,405
+     - -36.9
+     - not routed
+     - not routed
+     - L at 49.2%
+   * - trial placement 2
+     - partition, list size 5
+     - placement
+     - 111.5 (144.0 functional)
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 10,761 core, 52.0%
+   * - trial placement 2
+     - top, 372.6 um outline
+     - placement
+     - -223.7 (129.7 functional)
+     - -4,016
+     - -35.0
+     - not routed
+     - not routed
+     - L at 52.4%
+
+Hold figures come before the clock tree and before hold repair. "Functional" is the same
+placement timed with ``scan_en`` held at 0, as the functional sign-off mode holds it. The
+flow leaves ``scan_en`` free so that shift paths get hold repair, and the flow-mode figure
+is then set by ``scan_en`` reaching the partitions.
+
+.. toctree::
+
+   2026-12-23-list-size
+   2026-12-23-trial-placement
