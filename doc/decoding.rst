@@ -92,7 +92,7 @@ complete when ``p_j`` is decided.
 List decoding
 -------------
 
-The decoder is a successive-cancellation list decoder with ``LIST_SIZE`` paths (8 in this design, and 4 to 8 allowed) over
+The decoder is a successive-cancellation list decoder with ``LIST_SIZE`` paths (5 in this design, and 4 to 8 allowed) over
 the polar code of TS 38.212 section 5.3.1.2, ``x = u G_N`` with ``G_N`` the ``n``-fold
 Kronecker power of ``[[1, 0], [1, 1]]``. Every quantity is defined on 7-bit LLRs in two's
 complement, saturated to -63 and 63.

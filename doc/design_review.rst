@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by three independent reviews that had only the
 requirements and the plan, worked concrete cases through it and reported each fault with
 its failing case. Cases 1 to 12 come from that review and cases 13 to 17 from a second
-review of the fixed plan. The testbench runs named below are planned and have not run
-yet.
+review of the fixed plan. The fixes are given as built. The testbench runs named below
+are planned and have not run yet, and run records are named by their titles.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +48,12 @@ yet.
        8-bit LLRs, but a 64x64 holds 4,096.
      - serious
      - LLRs are 7 bits, so a word holds eight LLRs and eight flag bits and the stages of
-       8 LLRs or more fit in 63 words. The three smallest stages are flip-flops.
-     - reference model error rate at 7 bits against wider LLRs; flip-flop count of the
-       first synthesis, planned for the trial netlist
+       8 LLRs or more fit in 63 words. The three smallest stages are flip-flops. The
+       partial sums are kept in 127 flip-flops per path. Only 128 of those that the
+       root's g needs at ``N`` = 512 are in memory, in the flag bits of the stage of 128
+       LLRs.
+     - reference model error rate at 7 bits against wider LLRs, run at a list of 8; run
+       record "List size from the first synthesis" (5,029 registers at a list size of 5)
    * - 5
      - CRC bits pruned by their running parity leave each parent one passing child, so
        eight paths pass all 24 checks and noise comes back as DCIs in almost every
@@ -59,7 +62,7 @@ yet.
      - CRC bits branch like information bits. Failing children are marked and kept,
        decoding stops when all are marked, and only an unmarked path can be output.
      - run test=noise of the top testbench (noise and other handsets' DCIs give no
-       output); reference model false-alarm rate
+       output); reference model false-alarm rate, run at a list of 8
    * - 6
      - A candidate header carries one RNTI, but a candidate is monitored for several, so
        DCIs are lost or each RNTI costs a decode (79,200 cycles a slot instead of
@@ -73,10 +76,11 @@ yet.
        compare-exchange levels, about 3,100 ps in RVT and 2,070 ps in SLVT, against
        2,130 ps for two cycles at 1.299 ns and 2,036 ps at 1.250 ns.
      - serious
-     - Rank selector. All 120 pairs are compared in the first cycle, and the win counts,
-       rank selection and pointer update follow in the second.
-     - placed timing run of the partition at the slow corner at 1.299 and 1.250 ns,
-       planned for the trial netlist
+     - Rank selector. All pairs of the 2 ``LIST_SIZE`` children (45 at a list size of
+       5) are compared in the first cycle, and the win counts, rank selection and pointer
+       update follow in the second.
+     - run record "Trial placement of both levels" at 1.299 ns (worst functional path
+       in this loop, 144.0 ps of slack); 1.250 ns not run yet
    * - 8
      - A CORESET symbol carries 18 ``N_RB`` LLRs, rarely a multiple of ten, so a beat
        can hold LLRs of two symbols. Dropping or keeping it shifts every later word and
@@ -107,8 +111,12 @@ yet.
        3,840 bits) as flip-flops would take over half of the top's cell area and push
        it above 52%.
      - minor
-     - Both are kept in the CORESET buffer above the largest CORESET.
-     - flip-flop count of the top's first synthesis, planned for the trial netlist
+     - The accumulators and two slots of finished candidate beats are kept in the CORESET
+       buffer above the largest CORESET. There is no information-set cache. The set is
+       found for every candidate in three passes over the reliability sequence while its
+       LLRs are read, and is written into the candidate beats as flag bits.
+     - run record "List size from the first synthesis" (top at 16,642 cells and 4,873
+       registers); run record "Trial placement of both levels" (52.4% over the L)
    * - 12
      - The UE-specific hash needs the slot number, which neither the registers nor the
        beats carried.
@@ -120,8 +128,9 @@ yet.
        running, which creates a false command or event. The toggle rule of case 1
        covered only the receiver.
      - serious
-     - Each sending toggle resets to 0, and a receiver loads the toggle without acting
-       while either domain's registered reset is asserted.
+     - Each sending toggle resets to 0. Each receiver follows the sender's toggle in
+       every cycle and acts on a change only while both domains are out of reset. The
+       done event has no acknowledgement, because two events are a whole search apart.
      - run test=reset_clk, test=reset_axi and test=reset_both at the minimum reset
        lengths, from random start states and in each cycle of a crossing
    * - 14
@@ -145,7 +154,8 @@ yet.
      - serious
      - A limit of 20 ps either way is stated for the integrator and applied in timing as
        a source latency on ``axi_clk`` in both directions.
-     - placed timing run of the top, planned for the trial netlist
+     - run record "Trial placement of both levels" (top timed with the source latency);
+       timing after the clock tree, planned for the first full pass
    * - 17
      - The top's IR-drop analysis had no current for the four partitions, and the grid
        cannot change after the base database is frozen.
@@ -155,5 +165,7 @@ yet.
        before the base database is frozen.
      - IR-drop check of the top, planned for the first full pass
 
-One review also noted that a list size other than 8 changes the macro count. The plan keeps
-one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros.
+One review also noted that a list size other than 8 changes the macro count. The design
+keeps one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros, which
+is 32 at the list size of 5 set from the first synthesis (run record "List size from the
+first synthesis").

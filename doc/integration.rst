@@ -1,11 +1,11 @@
 Integration
 ===========
 
-``pdcch_blind_decoder`` is delivered as an L-shaped hard block of 370 x 370 um with its
-northeast 185 x 185 um notched out. It takes LLRs from the PDCCH demapper on its west
-edge, and talks to the L1 control processor through the DCI stream and the AXI4-Lite
-slave on its south edge. Two revisions are delivered, the first stepping at 770 MHz and
-the B-stepping at 800 MHz, with the same outline, pins and power grid.
+``pdcch_blind_decoder`` is delivered as an L-shaped hard block, a 372.6 um square with
+its northeast 186.3 x 186.3 um notched out. It takes LLRs from the PDCCH demapper on its
+west edge, and talks to the L1 control processor through the DCI stream and the
+AXI4-Lite slave on its south edge. Two revisions are delivered, the first stepping at
+770 MHz and the B-stepping at 800 MHz, with the same outline, pins and power grid.
 
 Clocks
 ------
@@ -76,8 +76,9 @@ Running a search
 #. Write 1 to ``START`` in ``CONTROL``. The write may come before the CORESET's last
    beat. A response of SLVERR means that a search is running or the ``clk`` domain is in
    reset, and the write had no effect.
-#. Poll ``STATUS`` until ``DONE`` is 1. DCIs arrive on ``dci_*`` during the search, and
-   some may still be waiting on ``dci_ready`` when ``DONE`` is set.
+#. Poll ``STATUS`` until ``DONE`` is 1. ``DONE`` is cleared by the accepted ``START``
+   and set when the search ends. DCIs arrive on ``dci_*`` during the search, and some may
+   still be waiting on ``dci_ready`` when ``DONE`` is set.
 #. Read ``STAT_CANDIDATES``, ``STAT_DCIS``, ``STAT_SEARCH_CYCLES`` and
    ``STAT_DECODE_MAX``.
 
@@ -89,16 +90,18 @@ Power
 -----
 
 The block has one supply and one ground. Its supply pins are M7 straps over the whole L,
-and the parent feeds them where its M8 straps cross them. The M7 pitch, and with it the
-feed points, is fixed when the grid is sized for 800 MHz, before the first stepping's
-database is frozen, and will be given here then. The grid does not change between the
-two revisions.
+0.544 um wide at a pitch of 10.8 um for each net, with VDD and VSS 0.8 um apart. The
+parent feeds them where its M8 straps cross them. The block's grid assumes M8 straps
+every 43.2 um for each net, with VDD and VSS 21.6 um apart (VDD at y = 10.8 + 43.2 k and
+VSS at y = 32.4 + 43.2 k from the block's south edge). At 1.6 W/mm2 the drop along M7
+between these feed points is estimated at 0.6%. The sign-off drop analysis has not run
+yet. The grid does not change between the two revisions.
 
 The block's static IR drop is at most 3% of each rail, counted from its M7 pins, and the
 parent's drop to those pins is outside it. The block uses M1 to M7 inside the L, so the
 parent can cross it on M8 and above. The SRAMs are budgeted at 2.0 mW for each of the 8
-banks, 0.6 mW for each of the 32 path memories and 0.9 mW for each of the 4 channel
-buffers, 38.8 mW in all. These budgets rest on typical-only SRAM views and are estimates.
+banks, 0.6 mW for each of the 20 path memories and 0.9 mW for each of the 4 channel
+buffers, 31.6 mW in all. These budgets rest on typical-only SRAM views and are estimates.
 
 Pins and outline
 ----------------

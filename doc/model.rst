@@ -102,7 +102,7 @@ saturating metric gives the same value. A plain rewrite of the decoding rules, o
 time and without either shortcut, is kept in the self-tests and gives the same results on
 noisy, noise-only, all-zero, tied and saturated inputs.
 
-The decoder takes the list size, the LLR width and the metric width as parameters (8, 7 and
+The decoder takes the list size, the LLR width and the metric width as parameters (5, 7 and
 12 bits in the block). For the studies, a width ``w`` saturates decoder LLRs at
 ``2^(w-1) - 1`` and the rate-recovery accumulator at ``2^w - 1``, which is 63 and 127 at 7
 bits. With 6-bit ingest LLRs and at most four contributions a position, the accumulator
@@ -264,7 +264,9 @@ decode takes 87% of the cycles of a full one (see the schedule study).
 Studies
 -------
 
-The figures below are results of the model, not of the RTL.
+The figures below are results of the model, not of the RTL. They were made with a list of
+8, before the list size was set to 5 from the first synthesis, and have not been repeated
+at 5.
 
 Block error rate against LLR width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,9 +11,10 @@ levels. The top holds the units that see the whole CORESET, and four copies of t
 hardened partition ``polar_list_decoder`` decode one candidate each.
 
 What is seen at the ports and registers is given in the Interface chapter, and what is
-computed for each candidate in the chapter Candidate processing and decoding. RTL freeze
-has not been declared yet. Figures that are set again after the first synthesis are
-marked as such.
+computed for each candidate in the chapter Candidate processing and decoding. This
+chapter describes the design as built. The list size and both outlines were set from the
+first synthesis and the trial placement (run records "List size from the first synthesis"
+and "Trial placement of both levels"). RTL freeze has not been declared yet.
 
 Levels and units
 ----------------
@@ -25,22 +26,25 @@ Levels and units
      - module
      - instances
      - planned cells
+     - cells after synthesis
      - macros
    * - top
      - ``pdcch_blind_decoder``
      - 1
      - 16,000 of its own
+     - 16,642 of its own
      - 8 ``fakeram_256x64``
    * - partition
      - ``polar_list_decoder``
      - ``u_decoder0`` to ``u_decoder3``
      - 24,000 each
-     - ``LIST_SIZE`` ``fakeregfile_64x64`` and 1 ``fakeregfile_128x64``
+     - 24,274 each
+     - 5 ``fakeregfile_64x64`` and 1 ``fakeregfile_128x64``
 
 Each level has a sign-off configuration named after its module and locked
 limits (``signoff/pdcch_blind_decoder.limits.toml`` and
-``signoff/polar_list_decoder.limits.toml``). The block holds 8 + 4 (``LIST_SIZE`` + 1)
-macros, which is 44 at the planned list size of 8.
+``signoff/polar_list_decoder.limits.toml``). ``LIST_SIZE`` is 5, and each path has its own
+path memory, so the block holds 8 + 4 x (5 + 1) = 32 macros.
 
 .. list-table:: units of the top
    :header-rows: 1
@@ -54,11 +58,14 @@ macros, which is 44 at the planned list size of 8.
        written to the CORESET buffer
    * - ``coreset_buffer``
      - ``clk``
-     - eight ``sram_256x64`` banks, the CORESET and the extractor's scratch area
+     - eight ``sram_256x64`` banks, the CORESET and the extractor's scratch words
+   * - ``search_control``
+     - ``clk``
+     - start command, configuration copy, search sequence, status counters
    * - ``candidate_extractor``
      - ``clk``
      - search-space hashing, REG-bundle mapping, descrambling, rate recovery,
-       information set
+       information set, candidate beats
    * - ``candidate_dispatcher``
      - ``clk``
      - candidates handed to free decoders, one register slice per partition
@@ -67,7 +74,7 @@ macros, which is 44 at the planned list size of 8.
      - results collected from the four decoders, flip-flop FIFO, DCI output
    * - ``axi_lite_registers``
      - ``axi_clk``
-     - AXI4-Lite slave, configuration, start command
+     - AXI4-Lite slave, configuration, ``START`` and ``DONE``
 
 .. list-table:: units of the partition
    :header-rows: 1
@@ -81,19 +88,20 @@ macros, which is 44 at the planned list size of 8.
        decodes
    * - ``path_memory``
      - ``LIST_SIZE``
-     - ``regfile_64x64``, internal LLRs and partial sums of one path
+     - ``regfile_64x64``, internal LLRs of one path for nodes of 8 LLRs or more
    * - ``processing_element``
      - 4 ``LIST_SIZE``
      - f or g on two LLRs
    * - ``decode_scheduler``
      - 1
-     - successive-cancellation schedule, memory addresses
+     - successive-cancellation schedule, memory addresses, CRC bit order
    * - ``path_metric_sorter``
      - 1
-     - path metrics, rank selection of the survivors
+     - path metrics, rank selection of the survivors, select registers
    * - ``survivor_control``
      - 1
-     - path pointers, flip-flop stages, partial sums, decided bits
+     - stage pointers, memory crossbar, flip-flop stages, forwarding buffers, partial
+       sums, decided bits
    * - ``crc_checker``
      - ``LIST_SIZE``
      - running CRC-24C parity and failed mark of one path
@@ -132,12 +140,43 @@ Extractor
 ~~~~~~~~~
 
 ``candidate_extractor`` walks the search spaces in the order given in the Interface
-chapter. For each candidate it does the following steps, each pipelined and each taking
-the registered outputs of the step before.
+chapter and produces one candidate at a time. Its units are these.
 
-#. Hashing gives the first CCE. The UE-specific ``Y_n`` recursion modulo 65537 and the
-   reduction modulo ``floor(N_CCE / L)`` are pipelined. The slot number that the
-   recursion needs is part of the configuration.
+.. list-table:: units of the extractor
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ``candidate_sequencer``
+     - walk of search spaces, aggregation levels, candidates and payload sizes, with one
+       ``sequential_divider`` for every division, and the scrambling states
+   * - ``search_space_hash``
+     - UE-specific ``Y`` of the slot
+   * - ``mother_code_parameters``
+     - ``N``, repetition, punctured and shortened counts of a candidate
+   * - ``bundle_walker``
+     - REG-bundle mapping, the candidate's resource block spans in each symbol
+   * - ``coreset_reader``
+     - CORESET words fetched and packed into groups of four resource elements
+   * - ``rate_recovery``
+     - descrambling with ``gold_sequence``, accumulation into the scratch words
+   * - ``information_set``
+     - information set from ``reliability_rom`` and ``subblock_position``
+   * - ``subblock_deinterleaver``
+     - accumulators read in mother code order, punctured and shortened values, limit to
+       -63 and 63, information flags, candidate beats written to a beat slot
+   * - ``candidate_streamer``
+     - header beats and LLR beats of a full beat slot sent to the dispatcher
+   * - ``bank_arbiter``
+     - fixed-priority access of these units to the eight banks
+
+At the start of a search the sequencer runs the divisions that depend only on the
+CORESET, and ``search_space_hash`` computes ``Y`` for the slot. The hash multiplies by
+``A_p`` one bit per step and reduces modulo 65537 in the next cycle, so each slot of the
+recursion takes 32 cycles. Then, for each candidate, these steps run.
+
+#. The first CCE comes from ``Y`` and divisions by the restoring divider, one quotient bit
+   a cycle.
 #. The CCEs are mapped to REG bundles through the CORESET's interleaver, which gives the
    set of resource blocks that the candidate covers in each CORESET symbol.
 #. The candidate's ``E = 108 L`` LLRs are read symbol by symbol, and within a symbol in
@@ -145,73 +184,113 @@ the registered outputs of the step before.
    (TS 38.211, section 7.3.2.5). Reading them in CCE or REG order would give the wrong bit
    order.
 #. Each LLR is descrambled with the Gold sequence of its search space.
-#. Rate recovery adds each LLR into the accumulator of its mother code position.
-   Repetition adds the last contribution to a position only near the end of ``E``, so the
-   accumulators are kept in the scratch area of the buffer. It holds two candidates, and
-   one is read out to the dispatcher while the next accumulates.
-#. The information set of a (``K``, ``E``) pair is found by a scan of the polar
-   reliability sequence the first time that the pair occurs in a search, and is kept in
-   the scratch area for the rest of the search.
+#. Rate recovery adds each LLR into the accumulator of its position in the circular
+   buffer. Repetition adds the last contribution to a position only near the end of
+   ``E``, so the accumulators are kept in the buffer's scratch words.
+#. While the LLRs are read, ``information_set`` finds the rank of the ``K``-th most
+   reliable position that rate matching does not freeze. It makes three
+   passes over the reliability sequence, each settling three bits of the 9-bit rank.
+#. ``subblock_deinterleaver`` reads the accumulators in mother code order, eight positions
+   at a time, and writes each candidate beat to a beat slot of the buffer. A position is
+   flagged as an information bit when it is not frozen and its rank is at or above the one
+   found.
 
-The extractor must deliver one 512-bit candidate every 600 cycles or faster.
+There is no information-set cache. The set is found again for every candidate, in the
+time that the LLRs are read. Two beat slots let ``candidate_streamer`` send one candidate
+while the next is produced. In simulation of the RTL one candidate of ``N`` = 512 takes
+281 to 315 cycles, for aggregation levels 4 to 16, well within the 600 cycles at which
+the four decoders take candidates.
 
 Dispatcher and result queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``candidate_dispatcher`` hands each candidate to the first free decoder in round-robin
 order, as three header beats and ``N / 8`` LLR beats (Interface chapter, section Partition
-ports). The top has one register slice per partition, placed next to that partition's
-candidate pins.
+ports). Each partition has its own register slices in the top for candidates and results.
+A candidate slice passes a beat every cycle. A result slice holds a single beat and passes
+one every other cycle, which is ample for a result of at most four beats a decode.
 
-``result_queue`` sits beside the dispatcher. It takes results from the four decoders in
-round-robin order through a register slice next to each partition's result pins, counts
-them for the ``STAT_*`` registers and keeps the passing ones in a flip-flop FIFO. Failed
-results are counted and dropped. The path from the queue to the DCI pins on the south edge
-is registered once more. DCIs leave in the order in which their decoders finished, and the
+``result_queue`` takes results from the four decoders in round-robin order, counts them
+for the ``STAT_*`` registers and keeps the passing ones in a flip-flop FIFO. Failed results
+are counted and dropped. The path from the queue to the DCI pins on the south edge is
+registered once more. DCIs leave in the order in which their decoders finished, and the
 header carries the candidate's tag.
 
 Registers
 ~~~~~~~~~
 
 ``axi_lite_registers`` runs on ``axi_clk`` and holds the CORESET and search-space
-configuration, the RNTIs and scrambling identity, the slot number, the start command and
-the read path of the status registers. The ``clk`` domain copies all configuration
-registers when it accepts a start, and ``llr_ingest`` copies ``CORESET_GEOMETRY`` at each
-opener, so a search depends on the registers only at those two moments.
+configuration, the RNTIs and scrambling identity, the slot number, ``START`` and ``DONE``,
+and the read path of the status registers. ``search_control`` copies all configuration
+registers into the ``clk`` domain when it accepts a start, and ``llr_ingest`` copies
+``CORESET_GEOMETRY`` at each opener, so a search depends on the registers only at those
+two moments. The ``clk`` domain's status registers are read directly, because the two
+clocks share their edges.
+
+``DONE`` belongs to the ``axi_clk`` domain. It is set by the done event, cleared by an
+accepted ``START`` and cleared by a reset of the ``axi_clk`` domain.
 
 Decoder partition
 ~~~~~~~~~~~~~~~~~
 
 A candidate's header fields go into registers and its LLR beats into the free half of
-``channel_llr_buffer``, one word a beat. LLRs are 7 bits wide and saturating, both in the
-channel buffer and inside the decoder.
+``channel_llr_buffer``, one word a beat, through an input queue of two beats. LLRs are 7
+bits wide and saturating, both in the channel buffer and inside the decoder. An input
+LLR of -64 is stored as -63, because magnitudes have six bits.
 
-``decode_scheduler`` walks the successive-cancellation tree. Each path has four processing
-elements, which compute four f or four g operations per cycle. Stages of 8 LLRs or more are
-read from and written to the path's ``path_memory``, and the stages of 4, 2 and 1 LLRs are
-flip-flops. A frozen bit only adds its cost to the path metrics.
+``decode_scheduler`` walks the successive-cancellation tree and issues one slot a cycle.
+A slot executes three cycles after it is chosen, so its memory read is in time. Each path
+has four processing elements, which compute four f or four g operations per cycle. The
+root reads the channel buffer, and the other nodes of 32 LLRs or more read the path
+memory. The root's pairs and the memory words of a pass alternate between the two halves
+of the child, so each child word is complete one slot after its first half and the next
+pass does not wait for it. The LLRs of the nodes of 16 and 8 are written to the path
+memory and also to a forwarding buffer of 16 LLRs per path. Their f passes take their
+operands from the buffer, and their g passes, which come later, read the path memory. The
+stages of 4 and 2 LLRs and the leaf LLR are flip-flops. A frozen bit only adds its cost to
+the path metrics.
 
 An information or CRC bit goes through the survivor loop, which takes two cycles.
 
-#. ``path_metric_sorter`` updates the metrics of the 2 ``LIST_SIZE`` children and
-   compares all pairs at once (120 pairs at a list size of 8).
+#. ``path_metric_sorter`` updates the metrics of the 2 ``LIST_SIZE`` children (10 at a
+   list size of 5) and compares all pairs at once (45 pairs).
 #. It counts the wins of each child and keeps the children of rank below ``LIST_SIZE``,
-   ties going to the lower index. ``survivor_control`` then updates the path pointers,
+   ties going to the lower index. ``survivor_control`` then updates the stage pointers,
    the flip-flop stages, the partial sums and the decided bits.
 
-The select of the second cycle is registered before it fans out. A survivor takes over its
-parent's stored LLRs through the path pointers, which select the path memory that each
-path reads, so the select reaches the partial sums of all paths and the addresses of all
-path memories. The sorter has no multi-level sorting network, because seven or more
-compare-exchange levels do not fit in two cycles at 1.250 ns.
+The select of the second cycle is registered before it fans out, in two copies. One
+drives the pointers, stages, partial sums and decided bits. The other drives the operands
+of the next slot, which are timed in the same cycle, and names each slot itself outside
+that cycle. The operand source and mode are also registered once per path, to keep their
+fanout low.
 
-Each ``crc_checker`` keeps the running parity of its path and marks a child failed when a
+A survivor takes over its parent's stored LLRs through stage pointers. Each path has a
+pointer for each memory stage (nodes of 8 to 256 LLRs) that names the path memory holding
+its LLRs of that stage. A survivor copies its parent's pointers, and a path that writes a
+stage points that stage at its own memory. All path memories are read at the same address,
+and a crossbar from every path memory to every path selects the word that each path needs.
+The select therefore reaches the pointers, the crossbar and the flip-flops of all paths,
+but no memory address. The sorter has no multi-level sorting network, because seven or
+more compare-exchange levels do not fit in two cycles at 1.250 ns.
+
+A g step needs the left sibling's partial sums in the same cycle as the parent's memory
+word, so the partial sums are kept mostly in flip-flops, 127 per path. The registers of
+stages 0 to 2 (1, 2 and 4 bits) are copied with their path. The registers of stages 3 to 6
+(8 to 64 bits) stay in the slot that wrote them and are read through that stage's memory
+pointer, which is valid because the g that writes a register also writes the memory stage
+of the same size. Only the root's g at ``N`` = 512 takes 128 of its partial sums from
+memory, from the flag bits of the stage of 128 LLRs.
+
+Each path keeps its decided payload bits in 140 flip-flops, one for each payload bit. Each
+``crc_checker`` keeps the running parity of its path and marks a child failed when a
 decided bit among the first 8 CRC bits disagrees with it. A marked path stays in the list,
-and decoding stops early when every path is marked. At the end ``result_builder`` takes, in
-metric order, the first unmarked path whose last 16 CRC bits differ from their computed
-parity by one of the candidate's RNTIs. These 16 bits come last in the interleaved order
-for all ``K``, so one decode serves all the RNTIs of the candidate. The result leaves
-through the port register of ``res_*``.
+and decoding stops early when every path is marked. After the last bit a final selection
+puts the paths in metric order. ``result_builder`` then checks the paths one a cycle, in
+that order, and takes the first unmarked path whose last 16 CRC bits differ from their
+computed parity by one of the candidate's RNTIs. These 16 bits come last in the
+interleaved order for all ``K``, so one decode serves all the RNTIs of the candidate. The
+winner is copied into slot 0, its payload is shifted down by 164 - ``K`` bits (16 a cycle,
+then one a cycle), and the result leaves through the port register of ``res_*``.
 
 Clocks
 ------
@@ -273,25 +352,30 @@ follows from that rule.
 * The ``clock_gate`` wrapper opens its gate while its domain is in reset, so every
   register with a reset value takes it within the minimum reset length, however its enable
   was left.
-* Commands from ``axi_clk`` to ``clk`` (the start) are toggles, and events from ``clk``
-  to ``axi_clk`` (the end of a search) are toggles that the ``axi_clk`` side
-  acknowledges. Each sending toggle resets to 0. While either domain's registered reset
-  is asserted, each receiver loads the sender's toggle without acting on it. A reset of
+* The start command (``axi_clk`` to ``clk``) and the done event (``clk`` to ``axi_clk``)
+  are toggles. Each sending toggle resets to 0. Each receiver follows the sender's toggle
+  in every cycle and acts on a change only while both domains are out of reset. A reset of
   one side alone therefore never creates or repeats a command or an event.
 * While the ``clk`` domain is in reset, a start is answered with SLVERR and has no
   effect, and its status registers read as their reset values.
 
+The done event has no acknowledgement. The plan asked for an acknowledged event, and this
+was simplified in the RTL. The receiver samples the toggle at every ``axi_clk`` edge,
+which is also a ``clk`` edge, so the crossing is an ordinary synchronous path. Two done
+events are always a whole search apart, so the toggle never changes twice between two
+samples and no event can be missed.
+
 A reset of the ``clk`` domain alone clears the ingest, the stored CORESET, the extractor,
 the dispatcher, the result queue and the four partitions, and leaves the configuration
 registers as they are. A reset of the ``axi_clk`` domain alone returns the configuration
-registers to their reset values and abandons an AXI4-Lite transaction in progress. The
-``clk`` domain goes on with the search and the CORESET that it is working on, because it
-works from the copies taken at the start and at the opener. What each case shows at the
-ports is given in the Interface chapter, section Clocks and resets.
+registers to their reset values, clears ``DONE`` and abandons an AXI4-Lite transaction in
+progress. The ``clk`` domain goes on with the search and the CORESET that it is working
+on, because it works from the copies taken at the start and at the opener. What each case
+shows at the ports is given in the Interface chapter, section Clocks and resets.
 
-The minimum lengths of 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles for
-``axi_rst_n`` cover the reset pipelines and one full handshake between the clocks. The
-table adds the steps one after the other, which is the worst case.
+The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles for
+``axi_rst_n``. The table adds the steps one after the other, which is the worst case, and
+leaves 3 ``clk`` cycles and 1 ``axi_clk`` cycle to spare.
 
 .. list-table::
    :header-rows: 1
@@ -308,12 +392,12 @@ table adds the steps one after the other, which is the worst case.
    * - first edge in reset, registers take their reset values
      - 1
      - 1
-   * - one toggle crossing and its acknowledgement (two ``axi_clk`` cycles)
-     - 4
+   * - receiving copy of each toggle follows the reset sender (one ``axi_clk`` cycle)
      - 2
+     - 1
    * - total
-     - 7
-     - 4
+     - 5
+     - 3
    * - minimum length
      - 8
      - 4
@@ -388,15 +472,15 @@ Memories
    * - path memory
      - ``fakeregfile_64x64``, two port
      - 8.36 x 28.0
-     - ``LIST_SIZE`` a partition (32)
+     - 5 a partition, 20 in all
      - 0.6 mW each
    * - channel LLR buffer
      - ``fakeregfile_128x64``, two port
      - 8.36 x 33.6
-     - 1 a partition (4)
+     - 1 a partition, 4 in all
      - 0.9 mW each
 
-The 44 macros have typical-only timing views. Sign-off derates them by 10%, and timing
+The 32 macros have typical-only timing views. Sign-off derates them by 10%, and timing
 or power figures that rest on them are estimates. Their signal pins are on the
 left edge on M4 and their supply pins are M4 stripes. The kit's fakeregfile models have
 the wrong ports, so the project writes its models of both regfiles. The macros have no
@@ -407,8 +491,8 @@ CORESET buffer
 ~~~~~~~~~~~~~~
 
 The buffer has 2,048 words. The largest CORESET (275 resource blocks over 3 symbols)
-takes 3 x 495 = 1,485 words, and the scratch area starts at word 1,488, the first word of
-bank 0 above it (row 186). It has 560 words.
+takes 3 x 495 = 1,485 words. The extractor's scratch words are the top 24 rows of every
+bank, words 1,856 to 2,047, and the words between the CORESET and them are unused.
 
 .. list-table:: buffer words
    :header-rows: 1
@@ -417,10 +501,12 @@ bank 0 above it (row 186). It has 560 words.
      - contents
    * - 0 to ``S W - 1``
      - CORESET beats, symbol ``F + s`` at ``s W`` to ``s W + W - 1``
-   * - 1,488 to 1,615
-     - rate-recovery accumulators, two candidates of 64 words
-   * - 1,616 to 2,047
-     - information-set cache, 432 words
+   * - 1,856 to 1,919
+     - rate-recovery accumulators of the candidate being produced, ``N / 8`` words
+   * - 1,920 to 1,983
+     - beat slot 0, one candidate's LLR beats
+   * - 1,984 to 2,047
+     - beat slot 1, one candidate's LLR beats
 
 .. list-table:: CORESET word
    :header-rows: 1
@@ -438,21 +524,12 @@ bank 0 above it (row 186). It has 560 words.
    * - bits
      - field
    * - ``8 i + 7`` to ``8 i``
-     - accumulator of mother code position ``8 w + i`` for word ``w`` of the candidate,
-       two's complement from -127 to 127
+     - accumulator of position ``8 w + i`` of the circular buffer (the sub-block
+       interleaver's output) for word ``w``, two's complement from -127 to 127
 
-.. list-table:: information-set cache word
-   :header-rows: 1
-
-   * - bits
-     - field
-   * - ``i``
-     - 1 when position ``64 w + i`` is in the information set, for word ``w`` of an entry
-
-A cache entry has ``N / 64`` words. ``N`` is 128, 256 and 512 for aggregation levels 1, 2
-and 4 or more, so one payload size takes 2 + 4 + 8 + 8 + 8 = 30 words over the five
-levels, and the eight sizes that four search spaces can configure take 240 of the 432
-words.
+Word ``b`` of a beat slot holds LLR beat ``b`` of the candidate in the layout of the
+partition's LLR beats (Interface chapter, section Partition ports), information flags
+included.
 
 Channel LLR buffer
 ~~~~~~~~~~~~~~~~~~
@@ -474,20 +551,48 @@ needs no flip-flops.
 Path memory
 ~~~~~~~~~~~
 
-A path memory holds the internal LLRs of its path for the stages of 8 LLRs or more, with
-the partial sums of the same positions in the flag bits. These stages hold
-256 + 128 + 64 + 32 + 16 + 8 = 504 LLRs, which is 63 words or 4,032 bits. The stage of
-``M`` LLRs starts at word ``64 - M / 4``, and word 63 is unused.
+A path memory holds the internal LLRs of its path for the nodes of 8 LLRs or more, one
+stage for each node size. These stages hold 256 + 128 + 64 + 32 + 16 + 8 = 504 LLRs,
+which is 63 words. The stage of ``M`` LLRs takes words ``M / 8 - 1`` to ``M / 4 - 2``, and
+word 63 is unused. Word ``w`` of a stage holds positions ``4 w`` to ``4 w + 3`` and
+``M / 2 + 4 w`` to ``M / 2 + 4 w + 3`` of its node, which are the pairs that one slot of
+the next pass combines. Each half is written alone under the write mask.
 
-.. list-table:: path memory word
+.. list-table:: path memory word, stage of ``M`` LLRs
    :header-rows: 1
 
    * - bits
      - field
    * - ``7 i + 6`` to ``7 i``
-     - LLR ``8 k + i`` of the stage, for word ``k`` of the stage
+     - LLR of position ``4 w + i`` (``i`` = 0 to 3)
+   * - ``28 + 7 i + 6`` to ``28 + 7 i``
+     - LLR of position ``M / 2 + 4 w + i``
    * - ``56 + i``
-     - partial sum of the same position
+     - partial sum written with the first half by a g step
+   * - ``60 + i``
+     - partial sum written with the second half by a g step
+
+Only the flag bits of the stage of 128 LLRs are read, by the root's g at ``N`` = 512.
+
+.. list-table:: main flip-flops of one path
+   :header-rows: 1
+
+   * - contents
+     - bits
+   * - stages of 4 and 2 LLRs and the leaf LLR
+     - 28 + 14 + 7
+   * - forwarding buffer, 16 LLRs
+     - 112
+   * - partial sums, stages 0 to 6
+     - 127
+   * - decided bits
+     - 140
+   * - stage pointers, six of 3 bits
+     - 18
+   * - path metric
+     - 12
+   * - CRC parity and failed mark
+     - 25
 
 Throughput
 ----------
@@ -496,27 +601,72 @@ One decoder finishes a candidate of ``N`` = 512 and ``K`` up to 164 in at most 2
 cycles, counted as in the result header. It loads the next candidate while it decodes,
 so the four decoders sustain one candidate every 600 cycles.
 
-.. list-table:: cycle budget, N = 512, K up to 164
+.. list-table:: cycle budget, N = 512, K = 164
    :header-rows: 1
 
    * - part
-     - cycles
+     - plan
+     - as built
    * - f and g operations, 4 per path per cycle
+     - 1,664
      - 1,664
    * - survivor loop, 2 per information or CRC bit
      - 328
+     - 328
    * - memory read latency at stage changes, control
      - 300 at most
+     - 16 for both rows
    * - RNTI match and result assembly
      - 100 at most
+     - in the row above
    * - total, against the limit of 2,400
      - 2,392 at most
+     - 2,008 measured
 
 A node of ``2 M`` LLRs takes ``ceil(M / 4)`` cycles for its f operations and as many for
 its g operations, and a code of 512 has ``512 / (2 M)`` such nodes. Each of the seven
 stages with ``M`` of 4 or more therefore takes 128 cycles, and the stages with ``M`` = 2
 and ``M`` = 1 take 256 and 512, which gives 1,664. The survivor loop adds two cycles for
-each of the 164 information and CRC bits. None of these counts depends on ``LIST_SIZE``.
+each of the 164 information and CRC bits. Because the scheduler reads three cycles ahead
+and alternates the halves of each child, stage changes cost no wait. The remaining 16
+cycles are the start, the end of decoding and the result assembly.
+
+The measured counts below run from the first decoding cycle to the header, in simulation
+of the RTL. A smaller ``K`` saves two cycles per bit in the
+survivor loop and adds the payload shift of 164 - ``K`` bits to the result assembly.
+
+.. list-table:: measured decode cycles
+   :header-rows: 1
+
+   * - ``N``
+     - ``K``
+     - cycles
+   * - 512
+     - 164
+     - 2,008
+   * - 512
+     - 140
+     - 1,969
+   * - 512
+     - 100
+     - 1,884
+   * - 512
+     - 60
+     - 1,814
+   * - 512
+     - 36
+     - 1,760
+   * - 256
+     - 40
+     - 883
+   * - 128
+     - 36
+     - 448
+
+These counts are for a DCI found in the first path of the list. Because the result step
+checks the paths one a cycle, a DCI in a later path adds up to four cycles, and a candidate
+without a DCI can take one cycle more than the table. Apart from that step, none of these
+counts depends on ``LIST_SIZE``.
 
 Floorplan
 ---------
@@ -524,69 +674,76 @@ Floorplan
 Utilization is the area of standard cells and taps, fill and decap excluded, plus
 macros, over the core area. At the top the partitions count as macros and the core is the
 L itself. A script of the project measures it, because the sign-off figure uses the
-bounding box. The sizes below are set again from the first synthesis, and the outline
-enters the limits as a die-area goal at RTL freeze.
+bounding box. The outlines below were sized from the trial placement and enter the limits
+as a die-area goal at RTL freeze.
 
 .. list-table:: sizes
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - partition cells after scan, tree and repair (estimate)
-     - 3,700
-   * - of which flip-flops of the small stages, decided bits, CRC state, metrics and
-       pipelines
-     - about 1,300
-   * - partition macros, 8 x 8.36 x 28.0 + 8.36 x 33.6
-     - 2,154
+   * - partition cells and taps at placement (26,373 cells, 1,690 taps)
+     - 4,142.5
+   * - partition macros, 5 x 8.36 x 28.0 + 8.36 x 33.6
+     - 1,451.3
    * - partition core needed at 52%
-     - 11,260
-   * - partition as drawn, 86.4 x 130 um (52.1%)
-     - 11,232
-   * - top cells (estimate)
-     - 2,500
+     - 10,757
+   * - partition core as drawn, 84.618 x 127.17 um (52.0%)
+     - 10,760.9
+   * - partition die, 86.778 x 129.33 um
+     - 11,223.0
+   * - top cells and taps at placement (19,297 cells, 8,513 taps)
+     - 3,440.5
    * - top banks, 8 x 16.72 x 42.0
-     - 5,618
-   * - L needed at 52%, partitions counted at 11,300
-     - about 102,500
-   * - L as drawn, 370 x 370 um less the 185 x 185 um notch
-     - 102,675
+     - 5,617.9
+   * - partitions, 4 x 11,223.0
+     - 44,892.0
+   * - L needed at 52%
+     - 103,751
+   * - L as drawn, core of the 372.6 um square less the notch and its clearance (52.4%)
+     - 102,919.3
 
-With the partitions counted as drawn, the top's utilization is 51.7%.
+Both outlines are drawn for 52%. The partition's placement must stay between 40% and
+52%, and the top's within a point of 52% over the L, or the outline is drawn again.
 
-The L's bounding box is 370 x 370 um, with its northeast 185 x 185 um notched out for the
-LDPC decoder's input buffers, which belong to a neighbouring block.
+The partition's core is 1,567 sites by 471 rows, with 1.08 um from die to core on every
+side. The top's L is a 372.6 um square with its northeast 186.3 x 186.3 um notched out for
+the LDPC decoder's input buffers, which belong to a neighbouring block. No cell stands
+within 1.08 um of the notch, so that the rows beside it still meet whole M5 straps.
 
-.. list-table:: regions (um, origin at the southwest corner)
+.. list-table:: regions of the top (um, origin at the southwest corner)
    :header-rows: 1
 
    * - region
      - contents
-   * - corner quadrant, x 0 to 185, y 0 to 185
-     - ingest next to the west edge, the eight banks in two columns beside it, the
-       extractor east of them, the dispatcher and result queue at the quadrant's
-       northeast corner, the AXI4-Lite registers along the south edge
-   * - west arm, x 0 to 185, y 185 to 370
-     - ``u_decoder0`` and ``u_decoder1`` side by side in R0, pins on their south edges
-       facing the dispatcher
-   * - south arm, x 185 to 370, y 0 to 185
-     - ``u_decoder2`` and ``u_decoder3`` side by side in MX, pins on their north edges,
-       below a routing strip that leads west to the dispatcher
+   * - corner quadrant, x 0 to 186.3, y 0 to 186.3
+     - a strip of 27 um by the west edge for the ingest, the eight banks in two columns
+       east of it, the rest of the top's logic, placed without fences
+   * - west arm, x 0 to 186.3, y 186.3 to 372.6
+     - ``u_decoder0`` and ``u_decoder1`` side by side in R0 from y 186.3, ``u_decoder1``
+       at least 1.08 um from the notch, pins on their south edges
+   * - south arm, x 186.3 to 372.6, y 0 to 186.3
+     - ``u_decoder2`` and ``u_decoder3`` side by side in MX from y 41.85 to 171.18,
+       ``u_decoder3`` against the core's east edge, pins on their north edges, below a
+       strip of 15.12 um that leads west to the corner quadrant
 
-Two partitions and the 12 um channel between them take 2 x 86.4 + 12 = 184.8 um of an
-arm's 185 um, so the partitions stand against the outer edge and the notch edge of their
-arm. Channels between partitions are at most 12 um wide, and the top crosses a partition
-only on M7. The partitions' height of 130 um leaves 55 um of each arm, which in the south
-arm is the routing strip.
+The channel between the two copies of an arm is 5.4 um (5.43 um once the copies are
+snapped to their pin tracks), within the 12 um limit. Two copies and the channel take
+2 x 86.778 + 5.4 = 178.96 um of the 184.14 um that an arm leaves between the core edge
+and the notch clearance. The channels are blocked for cells, because they are too narrow
+for tapped rows, and the top crosses a partition only on M7.
 
-The dispatcher and the result queue sit where the two arms meet. The pins of
-``u_decoder1`` and ``u_decoder2`` lie within about 60 um of them, those of ``u_decoder0``
-about 140 um away and those of ``u_decoder3`` up to 240 um away along the strip, so
-``u_decoder3`` sets the top's longest wires. Its candidate and result slices stand beside
-its pins.
+The banks stand in two columns of four, 1.2 um apart in each column, from y 1.2 to
+y 172.8 (4 x 42.0 + 3 x 1.2 = 171.6 um). The west column is mirrored so that both columns
+face the 21.08 um channel between them, where the bank multiplexers sit. Bank edges stand
+between two M5 strap pairs, so every strap over a bank lands whole on its M4 supply
+stripes.
 
-The eight banks take two columns of 4 x 42.0 = 168 um in height and 2 x 16.72 = 33.4 um in
-width, inside the quadrant's 185 um.
+Measured along x and y from the corner where the arms meet, the pins of ``u_decoder1``
+and ``u_decoder2`` lie within about 76 and 103 um, and those of ``u_decoder0`` and
+``u_decoder3`` up to about 168 and 195 um away, so these two copies set the top's longest
+wires. Each copy's slices in the top register the streams at the top's end of those
+wires.
 
 .. list-table:: pins of the top
    :header-rows: 1
@@ -608,21 +765,54 @@ width, inside the quadrant's 185 um.
      - none
      - 0
 
-Inside a partition the path memories stand in two columns of four along its east and
-west edges, 4 x 28.0 = 112 um of its 130 um height, mirrored so that their pins face the
-centre. The sorter and survivor control sit between the columns, and the channel LLR
-buffer sits beside the pins. The survivor select reaches all the paths from the centre.
-All 145 partition pins are on its south edge, 86.4 um long.
+Inside a partition the path memories stand in two mirrored columns at the north ends of
+the east and west edges, three on the west and two on the east, 28.08 um apart, with their
+pins facing the centre. The channel LLR buffer stands on the south edge just east of the
+centre, by the pins, and the rest of the logic is placed between them. All 145 partition
+pins are on the south edge, which is 86.778 um long. The candidate stream takes 14% to 44%
+of its width, clock, reset and scan take 45.5% to 50%, and the result stream takes 62% to
+94%, east of the channel buffer.
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
 
-Partitions route and carry supply on M1 to M6, and the top on M1 to M7. The partition's
-grid is M1 and M2 rails, M5 straps, which also run over the macros and reach their M4
-supply stripes, and M6 straps, which are its supply pins. The top adds M7 straps over the
-whole L. They land on the partitions' M6 pins and are the top's supply pins. The parent
-feeds the top where its M8 straps cross the M7 straps. The M7 pitch, and with it the feed
-points, is fixed when the grid is sized.
+Partitions route and carry supply on M1 to M6, and the top on M1 to M7.
+
+.. list-table:: power grid
+   :header-rows: 1
+
+   * - layer
+     - level
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - both
+     - 0.018
+     - row
+     - rails
+   * - M5
+     - both
+     - 0.12
+     - 5.4
+     - straps over cells and macros, joined to the macros' M4 stripes
+   * - M6
+     - both
+     - 0.288
+     - 5.4
+     - straps, which are the partition's supply pins
+   * - M7
+     - top
+     - 0.544
+     - 10.8
+     - VDD and VSS straps 0.8 um apart over the whole L, landing on the partitions' M6,
+       which are the top's supply pins
+
+The parent feeds the top where its M8 straps would cross the M7 straps of the same net.
+The M8 straps are taken to run every 43.2 um for each net, with VDD and VSS 21.6 um
+apart, so each M7 strap is fed every 43.2 um. At 1.6 W/mm2 the drop along M7 between feed
+points is estimated at 0.6%. The sign-off drop analysis, which has not run yet, must
+confirm it.
 
 Static IR drop is limited to 3% per rail, split as 1.5% at the top and 1.5% in the
 partition, because the drops of the two levels add. At the top each partition instance
@@ -690,24 +880,42 @@ nets and 10% on the macros.
      - 40% of 10 ns
      - 4 ns
      - 4 ns
-   * - partition ports, top side
-     - 60% of ``clk``
+
+``scan_en`` reaches both domains but is budgeted against ``clk`` alone, because every
+``axi_clk`` edge is a ``clk`` edge. ``scan_in[16]`` and ``scan_out[16]`` are budgeted
+against ``axi_clk``.
+
+.. list-table:: partition port budgets, as a share of the ``clk`` period
+   :header-rows: 1
+
+   * - ports
+     - top
+     - partition
+     - base, top side
+     - B-stepping, top side
+   * - ``cand_*``, ``res_*``, ``rst_n``, ``scan_en``
+     - 60%
+     - 40%
      - 779 ps
      - 750 ps
-   * - partition ports, partition side
-     - 40% of ``clk``
-     - 520 ps
-     - 500 ps
+   * - ``scan_in``, ``scan_out``, in ``scan_shift`` (10 ns)
+     - 40%
+     - 60%
+     - 4 ns
+     - 4 ns
 
-The 60% and 40% split of a partition port's period is the first split. The partition's
-sign-off configuration states the split that it signs off with.
+``scan_en`` takes the streams' split because it crosses the top to all four copies before
+it fans out inside them. The partition's constraints and sign-off configuration use these
+budgets.
 
 The long paths are known in advance. The survivor loop is split over its two cycles as
-described under Decoder partition, and its select is registered before it fans out. The
-extractor's hash arithmetic, rate-recovery accumulation and reliability-sequence scan are
-pipelined. The SLVT limit of the base is kept at 25% to leave room for the B-stepping.
-Paths through a macro are timed with its typical-only view, so their slack is an
-estimate.
+described under Decoder partition, and its select is registered before it fans out. At
+the trial placement the worst functional path of the partition runs from the survivor
+select through the metric adders to the rank count of the second cycle. In the extractor
+the hash is computed one bit per step, every division one quotient bit a cycle, and the
+reliability-sequence passes and rate-recovery accumulation are pipelined. The SLVT limit
+of the base is kept at 25% to leave room for the B-stepping. Paths through a macro are
+timed with its typical-only view, so their slack is an estimate.
 
 B-stepping
 ----------
@@ -720,18 +928,23 @@ buffering.
 * The logic does not change, and each round is proved equivalent to the frozen netlist.
 * Floorplan, pins, macros and power grid stay as they are.
 * At most 6% of each level's cells, counted against the base database, are added,
-  resized, swapped or moved. At the planned cell counts this is 1,440 cells in a
-  partition and 960 at the top.
+  resized, swapped or moved. At the cell counts of the trial placement this is about
+  1,580 cells in a partition and 1,160 at the top. The routed base database sets the
+  final figure.
 * Each round records its WNS and its count of touched cells.
 
 The touch limit binds before the SLVT limit. A partition that leaves the base at 25% SLVT
-can swap at most 1,440 of its 24,000 cells, which is 6 points and brings it to 31%.
+can swap at most 6% of its cells, which brings it to 31%.
 
 List size
 ---------
 
-The list size is the parameter ``LIST_SIZE`` of ``polar_list_decoder``, planned at 8 and
-allowed from 4 to 8. It is set once, after the first synthesis, to the value whose cell
-count lies nearest 24,000 per partition. Cycle counts do not depend on it. Each path has a
-separate path memory, so a smaller list size also removes macros (28 at a list size of
-4), and the partition's size is then set again.
+The list size is the parameter ``LIST_SIZE`` of ``polar_list_decoder``. The plan allowed
+4 to 8 and set it once, after the first synthesis, to the value whose cell count lies
+nearest 24,000 per partition. The finished partition RTL synthesized to 24,274 cells at a
+list size of 5, against 19,801 at 4 and 29,239 at 6, so ``LIST_SIZE`` is 5 (run record
+"List size from the first synthesis"). Each path has its own path memory, so the list
+size also sets the macro count, 32 in the block at 5. The decoder vectors were generated
+at a list size of 5. The reference model's studies of LLR width and false alarms (chapter
+Reference model) ran at a list of 8, before the list size was set, and have not been
+repeated at 5.
