@@ -70,6 +70,10 @@
       "models/fakeram_256x64.v",
       "models/fakeregfile_64x64.v",
       "models/fakeregfile_128x64.v",
+      "tb/pdcch_tb_pkg.sv",
+      "tb/pdcch_ports_if.sv",
+      "tb/pdcch_transactors_pkg.sv",
+      "tb/pdcch_top_test_pkg.sv",
       "tb/pdcch_blind_decoder_tb.sv"
     ],
     "inc": [],
@@ -78,7 +82,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=registers",
+      "+test=coreset_sizes",
+      "+test=vectors",
+      "+test=slots",
+      "+test=rnti_list",
+      "+test=noise",
+      "+test=opener",
+      "+test=pressure",
+      "+test=workload",
+      "+test=reset_clk",
+      "+test=reset_axi",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

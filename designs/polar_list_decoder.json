@@ -32,6 +32,7 @@
     "files": [
       "models/fakeregfile_64x64.v",
       "models/fakeregfile_128x64.v",
+      "tb/pdcch_tb_pkg.sv",
       "tb/polar_list_decoder_tb.sv"
     ],
     "inc": [],
@@ -40,7 +41,9 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=decode"
+      "+test=decode",
+      "+test=lists",
+      "+test=stream"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,412 @@
+module polar_list_decoder_tb;
+  import pdcch_tb_pkg::*;
+
+  logic        clk;
+  logic        rst_n;
+
+  logic        cand_valid;
+  logic        cand_ready;
+  logic [63:0] cand_data;
+  logic        cand_last;
+
+  logic        res_valid;
+  logic        res_ready;
+  logic [63:0] res_data;
+  logic        res_last;
+
+  logic        scan_en;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+
+  polar_list_decoder dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cand_valid (cand_valid),
+    .cand_ready (cand_ready),
+    .cand_data  (cand_data),
+    .cand_last  (cand_last),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .res_last   (res_last),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // clock
+  real period_ns;
+  real high_ns;
+  real low_ns;
+
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.299;
+    end
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      clk = 1;
+      #(high_ns);
+      clk = 0;
+    end
+  end
+
+  longint edges;
+  logic   reset_sampled;
+  longint watchdog_cycles;
+
+  initial begin
+    edges = 0;
+    reset_sampled = 0;
+    watchdog_cycles = 2_000_000;
+  end
+
+  always @(posedge clk) begin
+    edges <= edges + 1;
+    reset_sampled <= rst_n;
+    if (edges == watchdog_cycles) begin
+      error($sformatf("watchdog expired after %0d cycles", edges));
+      finish_bench();
+    end
+  end
+
+  // candidates and expected results of the run, in order
+  logic [63:0] words [0:FILE_WORDS-1];
+  logic [63:0] candidate_beats[$];
+  int          candidate_first[$];
+  int          candidate_count[$];
+  int          candidate_length[$];
+  message_t    expected_result[$];
+
+  task automatic load_file(string name);
+    int index;
+    int total;
+    int beats;
+    int results;
+    message_t message;
+
+    for (int i = 0; i < FILE_WORDS; i++) begin
+      words[i] = '0;
+    end
+    $readmemh({"tests/cases/decoder_", name, ".hex"}, words);
+    if (words[0][63:48] != DECODER_MAGIC) begin
+      error($sformatf("tests/cases/decoder_%s.hex is missing or not a decoder file", name));
+      finish_bench();
+    end
+    total = int'(words[0][15:0]);
+    index = 1;
+    for (int c = 0; c < total; c++) begin
+      beats = int'(words[index][31:16]);
+      results = int'(words[index][15:0]);
+      index++;
+      candidate_first.push_back(candidate_beats.size());
+      candidate_count.push_back(beats);
+      candidate_length.push_back(int'(words[index][33:24]));
+      for (int b = 0; b < beats; b++) begin
+        candidate_beats.push_back(words[index]);
+        index++;
+      end
+      if (results < 1 || results > 4) begin
+        error($sformatf("decoder_%s: candidate %0d has %0d result beats", name, c, results));
+        finish_bench();
+      end
+      message = '0;
+      message.count = 3'(results);
+      for (int b = 0; b < results; b++) begin
+        message.beat[b] = words[index];
+        index++;
+      end
+      expected_result.push_back(message);
+    end
+    if (words[index] != END_MARKER) begin
+      error($sformatf("decoder_%s: no end marker after word %0d", name, index));
+      finish_bench();
+    end
+    $display("decoder_%s: %0d candidates", name, total);
+  endtask
+
+  // candidate driver
+  int  cand_gap_percent;
+  bit  first_gap_free;
+  int  next_candidate;
+  int  current_beat;
+  bit  driver_abort;
+  bit  driver_busy;
+  longint last_beat_edge[int];
+
+  initial begin
+    cand_gap_percent = 0;
+    first_gap_free = 0;
+    next_candidate = 0;
+    current_beat = 0;
+    driver_abort = 0;
+    driver_busy = 0;
+    cand_valid = 0;
+    cand_data = '0;
+    cand_last = 0;
+  end
+
+  task automatic send_candidates();
+    int candidate;
+    int wait_cycles;
+
+    driver_busy = 1;
+    while (next_candidate < candidate_first.size() && !driver_abort) begin
+      candidate = next_candidate;
+      for (int b = 0; b < candidate_count[candidate] && !driver_abort; b++) begin
+        current_beat = b;
+        wait_cycles = first_gap_free ? 0 : idle_cycles(cand_gap_percent);
+        first_gap_free = 0;
+        if (wait_cycles > 0) begin
+          cand_valid <= #DRIVE_DELAY 0;
+          repeat (wait_cycles) @(posedge clk);
+        end
+        cand_valid <= #DRIVE_DELAY 1;
+        cand_data <= #DRIVE_DELAY candidate_beats[candidate_first[candidate] + b];
+        cand_last <= #DRIVE_DELAY (b == candidate_count[candidate] - 1);
+        do begin
+          @(posedge clk);
+        end while (!(cand_valid && cand_ready) && !driver_abort);
+        if (!driver_abort && b == candidate_count[candidate] - 1) begin
+          last_beat_edge[candidate] = edges;
+        end
+        cand_valid <= #DRIVE_DELAY 0;
+      end
+      if (!driver_abort) begin
+        next_candidate++;
+      end
+    end
+    cand_valid <= #DRIVE_DELAY 0;
+    cand_last <= #DRIVE_DELAY 0;
+    driver_busy = 0;
+  endtask
+
+  // result receiver
+  int       res_ready_percent;
+  int       next_result;
+  message_t partial;
+  logic     waiting;
+  logic [64:0] held;
+  logic     offered;
+  longint   offer_edge;
+  longint   previous_offer_edge;
+  int       decode_max;
+  int       decode_max_512;
+  int       interval_max;
+  bit       check_interval;
+  int       cut_results;
+
+  initial begin
+    res_ready_percent = 100;
+    next_result = 0;
+    partial = '0;
+    waiting = 0;
+    held = '0;
+    offered = 0;
+    offer_edge = 0;
+    previous_offer_edge = -1;
+    decode_max = 0;
+    decode_max_512 = 0;
+    interval_max = 0;
+    check_interval = 0;
+    cut_results = 0;
+    res_ready = 0;
+  end
+
+  always @(posedge clk) begin
+    res_ready <= #DRIVE_DELAY ($urandom_range(99) < res_ready_percent);
+  end
+
+  always @(posedge clk) begin
+    if (edges > 0 && !reset_sampled) begin
+      if (cand_ready || res_valid) begin
+        error($sformatf("cand_ready %b res_valid %b in reset", cand_ready, res_valid));
+      end
+      if (partial.count != 0) begin
+        cut_results++;
+      end
+      partial = '0;
+      waiting = 0;
+      offered = 0;
+      previous_offer_edge = -1;
+    end else if (edges > 0) begin
+      if (waiting && (!res_valid || {res_last, res_data} != held)) begin
+        error("res_valid dropped or its beat changed before acceptance");
+      end
+      waiting = res_valid && !res_ready;
+      held = {res_last, res_data};
+      if (res_valid && partial.count == 0 && !offered) begin
+        offered = 1;
+        offer_edge = edges;
+      end
+      if (res_valid && res_ready) begin
+        if (partial.count == 4) begin
+          error("result longer than four beats");
+        end else begin
+          partial.beat[partial.count] = res_data;
+          partial.count = partial.count + 1;
+        end
+        if (res_last) begin
+          check_result(partial);
+          partial = '0;
+          offered = 0;
+        end
+      end
+    end
+  end
+
+  function automatic void check_result(message_t got);
+    message_t    expected;
+    logic [63:0] header;
+    int          cycles;
+    int          candidate;
+
+    candidate = next_result;
+    if (candidate >= expected_result.size()) begin
+      error($sformatf("result beyond the %0d candidates sent: 0x%016h", expected_result.size(), got.beat[0]));
+      return;
+    end
+    expected = expected_result[candidate];
+    header = got.beat[0];
+    cycles = int'(header[63:52]);
+    header[63:52] = 0;
+    if (header != expected.beat[0] || got.count != expected.count) begin
+      error($sformatf("candidate %0d: result header 0x%016h (%0d beats), expected 0x%016h (%0d beats)", candidate,
+                      got.beat[0], got.count, expected.beat[0], expected.count));
+    end else begin
+      for (int b = 1; b < int'(got.count); b++) begin
+        if (got.beat[b] != expected.beat[b]) begin
+          error($sformatf("candidate %0d: payload beat %0d 0x%016h, expected 0x%016h", candidate, b,
+                          got.beat[b], expected.beat[b]));
+        end
+      end
+    end
+
+    // decode cycles, against the ports
+    if (!last_beat_edge.exists(candidate) || longint'(cycles) > offer_edge - last_beat_edge[candidate]) begin
+      error($sformatf("candidate %0d: %0d decode cycles, but its last beat came %0d cycles before the header",
+                      candidate, cycles, offer_edge - (last_beat_edge.exists(candidate) ? last_beat_edge[candidate] : 0)));
+    end
+    if (cycles == 0 || (candidate_length[candidate] == 512 && cycles > 2400)) begin
+      error($sformatf("candidate %0d of length %0d: %0d decode cycles", candidate, candidate_length[candidate], cycles));
+    end
+    if (cycles > decode_max) begin
+      decode_max = cycles;
+    end
+    if (candidate_length[candidate] == 512 && cycles > decode_max_512) begin
+      decode_max_512 = cycles;
+    end
+
+    // results while candidates wait
+    if (check_interval && previous_offer_edge >= 0 && last_beat_edge.exists(candidate)
+        && last_beat_edge[candidate] < previous_offer_edge) begin
+      if (offer_edge - previous_offer_edge > interval_max) begin
+        interval_max = int'(offer_edge - previous_offer_edge);
+      end
+      if (offer_edge - previous_offer_edge > 2400) begin
+        error($sformatf("candidate %0d: %0d cycles after the result before it", candidate,
+                        offer_edge - previous_offer_edge));
+      end
+    end
+    previous_offer_edge = offer_edge;
+    next_result++;
+  endfunction
+
+  task automatic reset_partition(int cycles);
+    rst_n <= #DRIVE_DELAY 0;
+    repeat (cycles) @(posedge clk);
+    rst_n <= #DRIVE_DELAY 1;
+  endtask
+
+  task automatic wait_for_results(longint timeout_cycles);
+    longint deadline;
+    deadline = edges + timeout_cycles;
+    while (next_result < expected_result.size() && edges < deadline) begin
+      @(posedge clk);
+    end
+    if (next_result < expected_result.size()) begin
+      error($sformatf("%0d of %0d results after %0d cycles", next_result, expected_result.size(), timeout_cycles));
+    end
+    repeat (200) @(posedge clk);
+    if (res_valid) begin
+      error("result offered beyond the candidates sent");
+    end
+  endtask
+
+  // the reset lands in the middle of a candidate; sending resumes at the first result not yet received
+  task automatic run_with_reset(int reset_candidate);
+    fork
+      send_candidates();
+      begin
+        wait (next_candidate == reset_candidate && current_beat >= candidate_count[reset_candidate] / 2);
+        @(posedge clk);
+        $display("reset in candidate %0d with %0d results received", reset_candidate, next_result);
+        fork
+          reset_partition(CLK_RESET_CYCLES);
+        join_none
+        repeat (2) @(posedge clk);
+        driver_abort = 1;
+        wait (!driver_busy);
+        driver_abort = 0;
+        next_candidate = next_result;
+        cand_valid <= #DRIVE_DELAY 1;
+        cand_data <= #DRIVE_DELAY candidate_beats[candidate_first[next_candidate]];
+        cand_last <= #DRIVE_DELAY 0;
+        wait (rst_n);
+      end
+    join
+    first_gap_free = 1;
+    send_candidates();
+  endtask
+
+  string test_name;
+  int    seed;
+  string files[$];
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    case (test_name)
+      "decode": files = '{"n128", "n256", "n512", "early_stop"};
+      "lists": files = '{"list_order", "ties", "rnti_lists", "noise"};
+      "stream": files = '{"n512", "noise"};
+      default: begin
+        error($sformatf("unknown test '%s'", test_name));
+        finish_bench();
+      end
+    endcase
+    foreach (files[i]) begin
+      load_file(files[i]);
+    end
+    repeat (12) @(posedge clk);
+    rst_n <= #DRIVE_DELAY 1;
+    repeat (2) @(posedge clk);
+    if (test_name == "stream") begin
+      check_interval = 1;
+      send_candidates();
+    end else begin
+      cand_gap_percent = 30;
+      res_ready_percent = 40;
+      run_with_reset(candidate_first.size() / 2);
+    end
+    wait_for_results(4000 * longint'(candidate_first.size()) + 10000);
+    $display("results %0d, cut by the reset %0d, largest interval %0d", next_result, cut_results, interval_max);
+    $display("decode cycles: largest %0d, largest of a 512-bit candidate %0d", decode_max, decode_max_512);
+    if (decode_max_512 > 0) begin
+      $display("FIGURE decode_cycles %0d", decode_max_512);
+    end
+    finish_bench();
+  end
+
+endmodule
