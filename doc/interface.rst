@@ -294,7 +294,10 @@ are OKAY except where the table below says SLVERR.
      - bits 11:0, most decode cycles that one candidate took in the last search that
        ended
 
-``BUSY`` is high from a ``START`` that was accepted to the end of its search.
+``BUSY`` is high from a ``START`` that was accepted to the end of its search, and stays
+high until the search's done event has set ``DONE``, so a read never finds ``BUSY`` and
+``DONE`` both low after a search that ended normally, and a ``START`` is never taken in the
+same cycle as the event.
 ``CORESET_READY`` is high while a complete CORESET is stored. Both belong to the ``clk``
 domain, as do the ``STAT_*`` registers. ``DONE`` belongs to the ``axi_clk`` domain. It is
 set by the done event that the ``clk`` domain raises when a search ends, and cleared by

@@ -82,6 +82,7 @@ module axi_lite_registers (
     logic        start_request;
     logic        done_seen;
     logic        done_event;
+    logic        search_busy;
     logic        done;
     logic        start_refused;
     logic        geometry_write;
@@ -161,7 +162,7 @@ module axi_lite_registers (
 
     // start command to clk
     assign start_request = write_transfer & (write_word == ADDRESS_CONTROL) & write_strobe[0] & write_data[0];
-    assign start_refused = start_request & (busy | ~clk_domain_rst_n);
+    assign start_refused = start_request & (search_busy | ~clk_domain_rst_n);
 
     always_ff @(posedge axi_clk) begin
         if (!rst_n) begin
@@ -179,6 +180,10 @@ module axi_lite_registers (
     end
 
     assign done_event = (done_toggle ^ done_seen) & rst_n & clk_domain_rst_n;
+
+    // BUSY holds until the done event has set DONE, so that no read sees both low at the end
+    // of a search and no START is taken before the old search's event has arrived
+    assign search_busy = busy | (done_toggle ^ done_seen);
 
     always_ff @(posedge axi_clk) begin
         if (!rst_n) begin
@@ -321,7 +326,7 @@ module axi_lite_registers (
     // read data
     // BUSY, CORESET_READY and STAT_* are clk registers, read directly because the clocks share
     // their edges
-    assign status = {29'd0, done, coreset_ready & clk_domain_rst_n, busy & clk_domain_rst_n};
+    assign status = {29'd0, done, coreset_ready & clk_domain_rst_n, search_busy & clk_domain_rst_n};
 
     always_comb begin
         read_value = '0;

@@ -31,6 +31,7 @@ module llr_ingest (
     logic             accept;
     logic [3:0]       symbol_code;
     logic             opener;
+    logic             geometry_legal;
     logic [2:0]       hit;
     logic [2:0]       store;
     logic [2:0]       symbol_full;
@@ -49,6 +50,9 @@ module llr_ingest (
     assign accept = llr_valid & llr_ready;
     assign symbol_code = llr_data[63:60];
     assign opener = accept & (symbol_code == OPENER_CODE);
+
+    // an opener with an illegal geometry stores nothing, and the beats after it are dropped
+    assign geometry_legal = (geometry_symbols != 2'd0) & (geometry_n_rb >= 9'd6) & (geometry_n_rb <= 9'd275);
 
     always_comb begin
         word = '0;
@@ -72,7 +76,7 @@ module llr_ingest (
             receiving <= 1'b0;
             complete <= 1'b0;
         end else if (opener) begin
-            receiving <= 1'b1;
+            receiving <= geometry_legal;
         end else if (finishing) begin
             receiving <= 1'b0;
             complete <= 1'b1;
