@@ -58,7 +58,9 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 # scan_en crosses the top to all four copies before it fans out here, so it gets the streams' split
 set_input_delay {*}$outside -max $stream_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set scan_budget [expr {0.4 * $period}]
+# the top's own scan ports already take 40% of the shift period outside it, so the copies'
+# scan ports get the streams' split as well, which leaves the top's wires 20%
+set scan_budget [expr {0.6 * $period}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
