@@ -46,6 +46,10 @@ clock: ['clk']
 # functional mode alone, because the scan flops and their shift path are added after synthesis
 # and the RTL has none
 constants: {scan_en: 0}
+# both designs are compared from the reset at its minimum length, because registers that no
+# reset sets (data, memories' pipelines) may power up in states that the other design lacks
+reset: {rst_n: 0}
+reset_cycles: 8
 hints: ['$stages']
 threads: $THREADS
 budget_wall_s: $WALL_S
