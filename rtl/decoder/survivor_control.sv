@@ -328,17 +328,27 @@ module survivor_control #(
                 next[6:3] = beta[path];
             end
             partial_low[path] <= next;
-            if (execute_partial_write[3]) begin
-                partial_high[path][4 * execute_word[0] +: 4] <= beta[path];
+            // groups are matched to the word because Yosys writes a variable-offset part select as a
+            // select that starts below bit 0, and Verilator reads that as zero
+            for (int group = 0; group < 2; group++) begin
+                if (execute_partial_write[3] && (execute_word[0] == 1'(group))) begin
+                    partial_high[path][4 * group +: 4] <= beta[path];
+                end
             end
-            if (execute_partial_write[4]) begin
-                partial_high[path][8 + 4 * execute_word[1:0] +: 4] <= beta[path];
+            for (int group = 0; group < 4; group++) begin
+                if (execute_partial_write[4] && (execute_word[1:0] == 2'(group))) begin
+                    partial_high[path][8 + 4 * group +: 4] <= beta[path];
+                end
             end
-            if (execute_partial_write[5]) begin
-                partial_high[path][24 + 4 * execute_word[2:0] +: 4] <= beta[path];
+            for (int group = 0; group < 8; group++) begin
+                if (execute_partial_write[5] && (execute_word[2:0] == 3'(group))) begin
+                    partial_high[path][24 + 4 * group +: 4] <= beta[path];
+                end
             end
-            if (execute_partial_write[6]) begin
-                partial_high[path][56 + 4 * execute_word[3:0] +: 4] <= beta[path];
+            for (int group = 0; group < 16; group++) begin
+                if (execute_partial_write[6] && (execute_word[3:0] == 4'(group))) begin
+                    partial_high[path][56 + 4 * group +: 4] <= beta[path];
+                end
             end
         end
     end
