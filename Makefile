@@ -19,15 +19,21 @@ partition_sources := $(or $(VERILOG_FILES),$(wildcard rtl/decoder/*.sv rtl/commo
 # the flow's list of barred cells, with DFFHQx4, which has no scan twin
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
+# fillers of each threshold voltage and no decap, since fill goes in after detailed routing, where
+# the decap cells' M1 shapes can break spacing to the wires; like the barred cells, the list must
+# come from make's command line
+partition_fill := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
 partition_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(partition)/config.mk \
 	WORK_HOME=$(partition_work) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(flow_dont_use)' \
+	FILL_CELLS='$(partition_fill)' \
 	$(flow_programs) \
 	-o $(partition_netlist) -o $(partition_results)/1_2_yosys.sdc
 
-.PHONY: ci synth floorplan place cts partition-picture pictures check-floorplan equiv-place clean-partition
+.PHONY: ci synth floorplan place cts route final gds views partition-picture partition-routed-picture pictures check-floorplan equiv-place clean-partition
 
 ci:
 	tests/ci_steps.sh
@@ -53,8 +59,46 @@ place: floorplan
 	mkdir -p $(partition_work)/place
 	cp $(partition_results)/3_place.def $(partition_work)/place/placed.def
 
-cts: place
+# the later stages start from the placed database as it stands, without placing again
+partition_placed := $(partition_results)/3_place.odb
+partition_final := $(partition_work)/final
+
+$(partition_placed):
+	$(MAKE) --no-print-directory place
+
+cts: $(partition_placed)
 	$(partition_flow) cts
+	REPORT_STAGE=4_cts $(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=4_report
+
+route: cts
+	$(partition_flow) route
+
+# sign-off reads the final DEF, which the router writes from its own database
+final: route
+	$(partition_flow) finish
+	REPORT_STAGE=6_final $(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_report_stage
+	mkdir -p $(partition_final)
+	cp $(partition_results)/6_final.def $(partition_final)/final.def
+	cp $(partition_results)/6_final.gds $(partition_final)/final.gds
+	cp $(partition_results)/6_final.v $(partition_final)/final.v
+
+gds: final
+
+# abstract and timing views of the routed partition for the top, one session a corner
+partition_views := $(partition_work)/views
+view_corners := slow fast typical
+partition_libs := $(foreach corner,$(view_corners),$(partition_views)/$(partition)_$(corner).lib)
+
+views: $(partition_views)/$(partition).lef $(partition_libs)
+
+$(partition_views)/$(partition).lef $(partition_libs) &: $(partition_results)/6_final.odb flow/$(partition)/views.tcl constraints/$(partition).sdc
+	for corner in $(view_corners); do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(partition_views) \
+		$(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/$(partition)/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+	done
+
+$(partition_results)/6_final.odb:
+	$(MAKE) --no-print-directory final
 
 check-floorplan: place
 	$(partition_flow) run RUN_SCRIPT=$(CURDIR)/tests/check_partition_targets.tcl RUN_LOG_NAME_STEM=3_check_targets
@@ -69,13 +113,118 @@ partition-picture: place
 	$(partition_flow) run OPENROAD_EXE=$(shell command -v openroad) \
 		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=3_picture
 
+partition-routed-picture: $(partition_results)/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(partition_final)/final.def \
+	PICTURE=$(partition_work)/$(partition)_routed.png PICTURE_HIDDEN_LAYERS='V1 V2 V3 V4 V5' PICTURE_SIGNALS=1 \
+	$(partition_flow) run OPENROAD_EXE=$(shell command -v openroad) \
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=6_picture
+
 clean-partition:
 	rm -rf $(partition_work)
 
 -include flow/pdcch_blind_decoder/stages.mk
 
 # small copies of the placed pictures for the records; PIL comes with the system's Python
-pictures: partition-picture top-picture
+pictures: partition-picture partition-routed-picture top-picture
 	mkdir -p runs/pictures
 	/usr/bin/python3 flow/common/small_picture.py $(partition_work)/$(partition)_placed.png runs/pictures/$(partition)_placed.png 360
+	/usr/bin/python3 flow/common/small_picture.py $(partition_work)/$(partition)_routed.png runs/pictures/$(partition)_routed.png 360
 	/usr/bin/python3 flow/common/small_picture.py $(top_work)/$(top)_placed.png runs/pictures/$(top)_placed.png 560
+
+include tools/four_state.mk
+include tools/timing.mk
+
+.PHONY: four-state flat-timing flat-timing-placed clock-report vt-share
+
+# four-state simulation of both levels, with no control output unknown after reset
+clock_gate_model := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+four_state_partition_files ?= tests/four_state/partition.f
+four_state_top_files ?= tests/four_state/top.f
+
+four-state:
+	$(four_state_sim) -f $(four_state_partition_files) --top partition_tb
+	$(four_state_sim) -f $(four_state_top_files) --top top_tb
+
+# flat timing across both levels, one session a corner, from the netlists and parasitics that
+# sign-off writes for each level
+platform_dir := $(FLOW_HOME)/platforms/asap7
+timing_corners := slow fast
+top_level ?= build/signoff/$(top)
+partition_level ?= build/signoff/$(partition)
+flat_clock_tree ?= 1
+flat_timing_dir ?= build/timing/flat
+
+flat-timing:
+	mkdir -p $(flat_timing_dir)
+	status=0; \
+	for corner in $(timing_corners); do \
+		PLATFORM_DIR=$(platform_dir) TIMING_CORNER=$$corner TIMING_MODES='func scan_shift' \
+		TOP_LEVEL_DIR=$(top_level) PARTITION_LEVEL_DIR=$(partition_level) TOP_SDC=$(top_sdc) \
+		CLOCK_TREE_BUILT=$(flat_clock_tree) REPORT_DIR=$(flat_timing_dir) \
+		$(timing_shell) tests/timing/flat_timing.tcl 2>&1 | tee $(flat_timing_dir)/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# the same before routing, from both placed levels with parasitics estimated from placement and
+# ideal clocks
+placed_levels := build/timing/placed
+
+flat-timing-placed:
+	for level in $(partition) $(top); do \
+		for corner in $(timing_corners); do \
+			mkdir -p $(placed_levels)/$$level; \
+			PLATFORM_DIR=$(platform_dir) TIMING_CORNER=$$corner LEVEL_DIR=$(placed_levels)/$$level \
+			PLACED_DATABASE=build/$$level/results/asap7/$$level/base/3_place.odb \
+			$(timing_shell) tests/timing/estimate_parasitics.tcl >$(placed_levels)/$$level/$$corner.log 2>&1 \
+				|| { tail -n 5 $(placed_levels)/$$level/$$corner.log; exit 1; }; \
+		done; \
+	done
+	$(MAKE) --no-print-directory flat-timing top_level=$(placed_levels)/$(top) \
+		partition_level=$(placed_levels)/$(partition) flat_clock_tree=0 flat_timing_dir=build/timing/flat_placed
+
+# clock arrivals across both levels, or in one level's database when clock_database and
+# clock_sdc name it (clock_spef too, once it is routed)
+clock_database ?=
+clock_sdc ?=
+clock_spef ?=
+clock_report_dir ?= build/timing/clocks
+
+clock-report:
+	mkdir -p $(clock_report_dir)
+	status=0; \
+	for corner in $(timing_corners); do \
+		PLATFORM_DIR=$(platform_dir) TIMING_CORNER=$$corner \
+		TOP_LEVEL_DIR=$(top_level) PARTITION_LEVEL_DIR=$(partition_level) TOP_SDC=$(top_sdc) \
+		CLOCK_DATABASE=$(clock_database) CLOCK_SDC=$(clock_sdc) CLOCK_SPEF=$(clock_spef) \
+		REPORT_DIR=$(clock_report_dir) \
+		$(timing_shell) tests/timing/clock_report.tcl 2>&1 | tee $(clock_report_dir)/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The base closure keeps the SLVT share at 25% to leave room for the B-stepping, whose ECO
+# rounds may take it to 35%.
+slvt_limit ?= 25
+vt_databases ?= $(partition_results)/6_final.odb $(top_results)/6_final.odb
+
+vt-share:
+	status=0; \
+	for database in $(vt_databases); do \
+		VT_DATABASE=$$database SLVT_LIMIT_PCT=$(slvt_limit) $(timing_shell) tests/timing/vt_share.tcl || status=1; \
+	done; \
+	exit $$status
+
+# scan shift through every chain of the placed partition, and of the placed top with the
+# routed partition, whose views the top is built from, in each copy
+scan_work := $(CURDIR)/build/scan
+scan_shift = CELL_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/stdcell tools/scan_shift.sh
+
+.PHONY: scan-test top-scan-test
+
+scan-test: place
+	$(scan_shift) $(scan_work)/$(partition) $(partition)_scan_tb \
+		$(partition_results)/3_place.odb $(partition_reports)/scan_chains.tsv
+
+top-scan-test: $(top_results)/3_place.odb $(partition_results)/6_final.odb
+	$(scan_shift) $(scan_work)/$(top) $(top)_scan_tb \
+		$(top_results)/3_place.odb $(top_reports)/scan_chains.tsv \
+		$(partition_results)/6_final.odb $(partition_reports)/scan_chains.tsv

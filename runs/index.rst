@@ -63,13 +63,34 @@ the macros' typical-only views is an estimate.
      - not routed
      - not routed
      - L at 52.4%
+   * - partition routing 1
+     - partition, list size 5, chains not stitched
+     - GDS, views and sign-off
+     - 49.5 (27.3 in the flow's mode)
+     - 0
+     - 15.1
+     - 0
+     - 0
+     - 10,761 core, 53.1%
+   * - partition routing 2
+     - partition, list size 5, chains stitched
+     - GDS, views and sign-off
+     - 61.2 (48.8 in the flow's mode)
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 10,761 core, 53.5%
 
-Hold figures come before the clock tree and before hold repair. "Functional" is the same
-placement timed with ``scan_en`` held at 0, as the functional sign-off mode holds it. The
-flow leaves ``scan_en`` free so that shift paths get hold repair, and the flow-mode figure
-is then set by ``scan_en`` reaching the partitions.
+Hold figures of the placement rows come before the clock tree and before hold repair.
+"Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
+sign-off mode holds it. The flow leaves ``scan_en`` free so that shift paths get hold repair, and the flow-mode figure
+is then set by ``scan_en`` reaching the partitions. A routed row gives the sign-off
+command's figures, with the built tree and extracted parasitics, and its DRC count covers
+both the router's checker and the kit's deck.
 
 .. toctree::
 
    2026-12-23-list-size
    2026-12-23-trial-placement
+   2026-12-23-partition-routing

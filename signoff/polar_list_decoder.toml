@@ -44,3 +44,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the wrapper of the kit's clock-gate cell, whose latch must open on the falling edge as the cell's own model has it"

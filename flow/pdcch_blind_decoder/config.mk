@@ -43,3 +43,4 @@ export PDN_TCL = $(top_dir)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.56
+export POST_GLOBAL_PLACE_TCL = $(project_dir)/flow/common/scan_stitch.tcl

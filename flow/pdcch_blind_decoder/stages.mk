@@ -9,11 +9,6 @@ top_synthesized := $(top_results)/1_synth.odb
 top_sources ?= $(wildcard rtl/top/*.sv rtl/extractor/*.sv) rtl/common/clock_gate.sv rtl/common/sram_256x64.sv
 top_sdc ?= constraints/$(top).sdc
 
-partition_views := $(partition_work)/views
-view_corners := slow fast typical
-partition_libs := $(foreach corner,$(view_corners),$(partition_views)/$(partition)_$(corner).lib)
-partition_placed := $(partition_results)/3_place.odb
-
 top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(top)/config.mk \
 	WORK_HOME=$(top_work) \
@@ -27,17 +22,8 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: top-views top-synth top-floorplan top-place top-check-placed top-check top-picture top-feeds clean-top
 
-# partition views from the placed partition, one session a corner
+# partition views, which the partition's own stages make from its routed database
 top-views: $(partition_views)/$(partition).lef $(partition_libs)
-
-$(partition_views)/$(partition).lef $(partition_libs) &: $(partition_placed) flow/$(top)/partition_views.tcl constraints/$(partition).sdc
-	for corner in $(view_corners); do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(partition_views) \
-		$(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/$(top)/partition_views.tcl RUN_LOG_NAME_STEM=3_views_$$corner || exit 1; \
-	done
-
-$(partition_placed):
-	$(MAKE) --no-print-directory place
 
 # synthesis against the slow views; the database is made again whenever synthesis runs
 top-synth: $(top_synthesized)

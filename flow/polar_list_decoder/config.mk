@@ -40,11 +40,16 @@ export PDN_TCL = $(partition_dir)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.56
+export POST_GLOBAL_PLACE_TCL = $(project_dir)/flow/common/scan_stitch.tcl
 
 # clock tree
+# port registers must sit within 30 ps of the mean arrival, so that is the bound on all skew
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+include $(project_dir)/tools/router.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(partition_dir)/pre_cts.tcl
 export POST_CTS_TCL = $(partition_dir)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# hold inside the partition reads 4 to 6 ps worse in flat timing than alone, so 15 ps are kept
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -6,12 +6,13 @@ set cells [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical TC_NL
 foreach library [concat $::env($cells) $::env(ADDITIONAL_LIBS)] {
     read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # the model would count the driving cell of the clock port into every arc, so the
 # partition's constraints are read without set_driving_cell
 file mkdir $::env(VIEW_DIR)
-set source [open $::env(SDC_FILE)]
+set source [open $::env(CONSTRAINTS_FILE)]
 set constraints [open $::env(VIEW_DIR)/${name}_views.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match *set_driving_cell* $line]} {
@@ -20,10 +21,8 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_DIR)/${name}_views.sdc
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/${name}_$corner.lib

@@ -1,0 +1,14 @@
+name,figure,value
+polar_list_decoder,bench_decode_cycles,2008
+polar_list_decoder,cell_area_um2,4256.57
+polar_list_decoder,core_area_um2,10760.9
+polar_list_decoder,die_area_um2,11223
+polar_list_decoder,excepted_endpoints,0
+polar_list_decoder,exceptions,2
+polar_list_decoder,hold_slack_ns,0.011444
+polar_list_decoder,period_ns,1.299
+polar_list_decoder,power_mw,32.8836
+polar_list_decoder,setup_slack_ns,0.061164
+polar_list_decoder,synth_cells,24268
+polar_list_decoder,timed_endpoints,21910
+polar_list_decoder,wire_length_um,178858
