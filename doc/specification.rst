@@ -700,7 +700,7 @@ as a die-area goal at RTL freeze.
      - 44,892.0
    * - L needed at 52%
      - 103,751
-   * - L as drawn, core of the 372.6 um square less the notch and its clearance (52.4%)
+   * - L as drawn, core of the 372.6 um square less the notch, its 1.08 um keep-out counted as core (52.4%)
      - 102,919.3
 
 Both outlines are drawn for 52%. The partition's placement must stay between 40% and
@@ -725,7 +725,7 @@ within 1.08 um of the notch, so that the rows beside it still meet whole M5 stra
    * - south arm, x 186.3 to 372.6, y 0 to 186.3
      - ``u_decoder2`` and ``u_decoder3`` side by side in MX from y 41.85 to 171.18,
        ``u_decoder3`` against the core's east edge, pins on their north edges, below a
-       strip of 15.12 um that leads west to the corner quadrant
+       strip of 15.12 um (14.04 um usable beside the notch's keep-out) that leads west to the corner quadrant
 
 The channel between the two copies of an arm is 5.4 um (5.43 um once the copies are
 snapped to their pin tracks), within the 12 um limit. Two copies and the channel take
