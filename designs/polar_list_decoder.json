@@ -43,7 +43,9 @@
     "plusargs": [
       "+test=decode",
       "+test=lists",
-      "+test=stream"
+      "+test=stream",
+      "+test=slots",
+      "+test=hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -246,6 +246,9 @@ order, as the partition returns them.
    * - ``decoder_ties``
      - erased LLRs where the opposite tie order changes the result, and all-zero and all -63
        candidates
+   * - ``decoder_slots``
+     - 118 passing decodes near the knee at N = 256 and 512, chosen so that the winning path
+       came through every move of a child to a slot at a selection, up to twice a move
 
 Several scenarios find one DCI in two candidates. Besides candidates of two spaces on the
 same CCEs, a level-8 candidate that starts at the first CCE of a level-16 DCI can decode it,

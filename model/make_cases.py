@@ -16,6 +16,7 @@ from .beats import candidate_beats
 from .beats import dci_words
 from .beats import result_beats
 from .decoder import ListDecoder
+from .polar import FROZEN
 from .polar import polar_code
 from .receiver import Candidate
 from .registers import LEVELS
@@ -378,6 +379,48 @@ def decoder_candidate(tag, first, K, E, N, rntis, rng, rnti=None, es_n0_db=None,
     return Candidate(tag, first, code.N, K, E, tuple(rntis), np.asarray(llrs, dtype=np.int32))
 
 
+class TracedDecoder(ListDecoder):
+    """The list decoder, also keeping for each path the child and slot of every selection it came through."""
+
+    def decode(self, llrs, rnti_lists):
+        batch = np.atleast_2d(llrs).shape[0]
+        self.moves = np.zeros((batch, self.list_size, self.code.N), dtype=np.int16)
+        return super().decode(llrs, rnti_lists)
+
+    def leaf(self, position):
+        if self.code.roles[position] == FROZEN:
+            return super().leaf(position)
+
+        # the ranking of ListDecoder.leaf, repeated to learn which child takes each slot
+        paths = self.list_size
+        llr = self.alpha[0][:, :, 0].astype(np.int64)
+        magnitude = np.abs(llr)
+        cost0 = np.where(llr < 0, magnitude, 0)
+        cost1 = np.where(llr < 0, 0, magnitude)
+        child_metric = np.stack([self.metric + cost0, self.metric + cost1], axis=2).reshape(self.batch, 2 * paths)
+        child_metric = np.minimum(child_metric, self.metric_limit)
+        child_active = np.repeat(self.active, 2, axis=1)
+        key = np.where(child_active, child_metric * (2 * paths) + np.arange(2 * paths), np.iinfo(np.int64).max)
+        order = np.argsort(key, axis=1)[:, :paths]
+
+        bit = super().leaf(position)
+        if not np.array_equal(self.metric, child_metric[self.rows, order]):
+            raise AssertionError("traced ranking differs from the decoder's")
+        self.moves = self.moves[self.rows, order // 2]
+        self.moves[:, :, position] = 1 + order * paths + np.arange(paths)
+        return bit
+
+    def finish(self, b, rntis):
+        result = super().finish(b, rntis)
+        result.moves = set()
+        if result.passed:
+            slots = sorted((q for q in range(self.list_size) if self.active[b, q]),
+                           key=lambda q: (self.metric[b, q], q))
+            trail = self.moves[b, slots[result.winner_rank]]
+            result.moves = {int(move) - 1 for move in trail if move}
+        return result
+
+
 def write_decoder(name, description, found):
     receiver.decode_candidates(found)
     words = [DECODER_MAGIC << 48 | len(found)]
@@ -491,6 +534,24 @@ def decoder_cases():
     found.append(decoder_candidate(0x07F1, 0, 100, 432, None, rntis[:4], rng, llrs=np.full(N, -63)))
     write_decoder("ties", "erased LLRs where the tie order decides, all zero and all -63 with saturated metrics",
                   found)
+
+    # winners that moved between slots: every child and slot of a selection that a winning path
+    # came through, twice where the batch has it
+    rng = np.random.default_rng(350)
+    found = []
+    for k, (K, E, es_n0_db) in enumerate([(164, 216, 4.0), (164, 432, -0.5), (100, 432, -3.0), (120, 432, -2.0)]):
+        code = polar_code(K, E)
+        pool = [decoder_candidate(0x0800 + 256 * k + i, i, K, E, None, rntis[:2], rng, rnti=rntis[1],
+                                  es_n0_db=es_n0_db) for i in range(250)]
+        llrs = np.stack([candidate.llrs for candidate in pool])
+        results = TracedDecoder(code).decode(llrs, [candidate.rntis for candidate in pool])
+        seen = {}
+        for candidate, result in zip(pool, results):
+            if any(seen.get(move, 0) < 2 for move in result.moves):
+                for move in result.moves:
+                    seen[move] = seen.get(move, 0) + 1
+                found.append(candidate)
+    write_decoder("slots", "results whose winning path came through each child and slot of a selection", found)
 
 
 def main():

@@ -197,7 +197,12 @@ module polar_list_decoder_tb;
   int       decode_max_512;
   int       interval_max;
   bit       check_interval;
+  bit       check_budget;
+  int       result_timeout;
   int       cut_results;
+  int       offered_headers;
+  int       hold_pattern[$];
+  longint   hold_until;
 
   initial begin
     res_ready_percent = 100;
@@ -212,12 +217,31 @@ module polar_list_decoder_tb;
     decode_max_512 = 0;
     interval_max = 0;
     check_interval = 0;
+    check_budget = 1;
+    result_timeout = 4000;
     cut_results = 0;
+    offered_headers = 0;
+    hold_until = 0;
     res_ready = 0;
   end
 
   always @(posedge clk) begin
-    res_ready <= #DRIVE_DELAY ($urandom_range(99) < res_ready_percent);
+    res_ready <= #DRIVE_DELAY (edges >= hold_until) && ($urandom_range(99) < res_ready_percent);
+  end
+
+  // candidate port monitor
+  int taken_candidates;
+  int taken_beats;
+  int quiet_cycles;
+  int held_candidates;
+  int ready_low_cycles;
+
+  initial begin
+    taken_candidates = 0;
+    taken_beats = 0;
+    quiet_cycles = 0;
+    held_candidates = 0;
+    ready_low_cycles = 0;
   end
 
   always @(posedge clk) begin
@@ -232,6 +256,11 @@ module polar_list_decoder_tb;
       waiting = 0;
       offered = 0;
       previous_offer_edge = -1;
+      offered_headers = 0;
+      taken_candidates = 0;
+      taken_beats = 0;
+      quiet_cycles = 0;
+      ready_low_cycles = 0;
     end else if (edges > 0) begin
       if (waiting && (!res_valid || {res_last, res_data} != held)) begin
         error("res_valid dropped or its beat changed before acceptance");
@@ -241,6 +270,10 @@ module polar_list_decoder_tb;
       if (res_valid && partial.count == 0 && !offered) begin
         offered = 1;
         offer_edge = edges;
+        if (hold_pattern.size() > 0) begin
+          hold_until = edges + longint'(hold_pattern[offered_headers % hold_pattern.size()]);
+        end
+        offered_headers++;
       end
       if (res_valid && res_ready) begin
         if (partial.count == 4) begin
@@ -254,6 +287,28 @@ module polar_list_decoder_tb;
           partial = '0;
           offered = 0;
         end
+      end
+
+      // a candidate counts as held from its first beat to the offer of its result header, which
+      // comes after the partition frees its buffer half. Beats beyond two held candidates wait
+      // in the input queue of two beats.
+      if (cand_valid && cand_ready) begin
+        quiet_cycles = 0;
+        taken_beats++;
+        if (cand_last) begin
+          taken_candidates++;
+          taken_beats = 0;
+        end
+      end else begin
+        quiet_cycles++;
+      end
+
+      // cand_ready is registered and can rise only every other cycle while one beat is queued
+      held_candidates = taken_candidates - offered_headers + int'(taken_beats > 0);
+      ready_low_cycles = cand_ready ? 0 : ready_low_cycles + 1;
+      if (quiet_cycles >= 3 && ready_low_cycles >= 2 && (held_candidates <= 2 || taken_beats < 2)) begin
+        error($sformatf("cand_ready low with %0d candidates held and %0d beats of the last taken", held_candidates,
+                        taken_beats));
       end
     end
   end
@@ -290,13 +345,14 @@ module polar_list_decoder_tb;
       error($sformatf("candidate %0d: %0d decode cycles, but its last beat came %0d cycles before the header",
                       candidate, cycles, offer_edge - (last_beat_edge.exists(candidate) ? last_beat_edge[candidate] : 0)));
     end
-    if (cycles == 0 || (candidate_length[candidate] == 512 && cycles > 2400)) begin
+    // a result held back by res_ready counts its wait, which the long holds take past the budget
+    if (cycles == 0 || (check_budget && candidate_length[candidate] == 512 && cycles > 2400)) begin
       error($sformatf("candidate %0d of length %0d: %0d decode cycles", candidate, candidate_length[candidate], cycles));
     end
-    if (cycles > decode_max) begin
+    if (check_budget && cycles > decode_max) begin
       decode_max = cycles;
     end
-    if (candidate_length[candidate] == 512 && cycles > decode_max_512) begin
+    if (check_budget && candidate_length[candidate] == 512 && cycles > decode_max_512) begin
       decode_max_512 = cycles;
     end
 
@@ -381,6 +437,8 @@ module polar_list_decoder_tb;
       "decode": files = '{"n128", "n256", "n512", "early_stop"};
       "lists": files = '{"list_order", "ties", "rnti_lists", "noise"};
       "stream": files = '{"n512", "noise"};
+      "slots": files = '{"slots"};
+      "hold": files = '{"n512", "early_stop", "rnti_lists"};
       default: begin
         error($sformatf("unknown test '%s'", test_name));
         finish_bench();
@@ -395,12 +453,20 @@ module polar_list_decoder_tb;
     if (test_name == "stream") begin
       check_interval = 1;
       send_candidates();
+    end else if (test_name == "hold") begin
+      // holds longer than a decode, for decodes that finish behind a waiting result
+      cand_gap_percent = 30;
+      res_ready_percent = 50;
+      hold_pattern = '{3000, 0, 800, 2600, 0};
+      check_budget = 0;
+      result_timeout = 7000;
+      send_candidates();
     end else begin
       cand_gap_percent = 30;
       res_ready_percent = 40;
       run_with_reset(candidate_first.size() / 2);
     end
-    wait_for_results(4000 * longint'(candidate_first.size()) + 10000);
+    wait_for_results(longint'(result_timeout) * longint'(candidate_first.size()) + 10000);
     $display("results %0d, cut by the reset %0d, largest interval %0d", next_result, cut_results, interval_max);
     $display("decode cycles: largest %0d, largest of a 512-bit candidate %0d", decode_max, decode_max_512);
     if (decode_max_512 > 0) begin
