@@ -93,4 +93,5 @@ both the router's checker and the kit's deck.
 
    2026-12-23-list-size
    2026-12-23-trial-placement
+   2026-12-23-mutants
    2026-12-23-partition-routing
