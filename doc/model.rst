@@ -208,6 +208,10 @@ order, as the partition returns them.
    * - ``rnti_turn0`` to ``rnti_turn2``
      - one candidate carrying each RNTI of the list of mask 0xA4 in turn (list index 0 to 2,
        register index 2, 5 and 7)
+   * - ``rnti_halves``
+     - four DCIs of RNTIs 4 to 7 of a list of eight, found again in a second space, each
+       followed by candidates whose list has four RNTIs, so that every decoder loads a short
+       list while it decodes a long one
    * - ``other_handsets``
      - DCIs masked with an RNTI outside the list, or scrambled with another C-RNTI, which
        give no output, beside one DCI of ours
@@ -218,6 +222,12 @@ order, as the partition returns them.
    * - ``low_snr``
      - 16 DCIs near the error-rate knee of their level, of which 8 are found, two behind a
        marked path
+   * - ``knee_slots``
+     - 22 DCIs near the knee at levels 1, 2 and 4, of which 13 are found, ten of them by a
+       path that held the second list slot at some selection
+   * - ``punctured_n128``
+     - a level-8 DCI, whose repetition fills every accumulator word, then six level-1 DCIs
+       with 20 punctured positions, whose LLRs must be 0 and not what the accumulator held
    * - ``sustained``
      - 4 spaces of 8 candidates at levels 4, 8 and 16, sizes of 140 and 132 bits, 192
        decodes with ``N`` = 512

@@ -306,6 +306,19 @@ def top_cases():
             f"one candidate with RNTI {turn} of a list of three, mask 0xA4", config,
             [Transmission(1, 4, rnti=(0xC001, 0xC002, 0xC003)[turn])], 12.0, 160 + turn)
 
+    # each decoder loads a list of four while it decodes a DCI of RNTI 4 to 7 of a list of eight
+    rntis = (0x0E01, 0x0E02, 0x0E03, 0x0E04, 0xD105, 0xD206, 0xD307, 0xD408)
+    config = Configuration(n_rb=48, symbols=2, first_symbol=1, coreset_id=7, slot=8, n_id=62, c_rnti=0x0E01,
+                           rntis=rntis)
+    for s in range(4):
+        if s % 2 == 0:
+            config.search_spaces[s] = space((0, 0, 4, 0, 0), 0xFF, (44, 0))
+        else:
+            config.search_spaces[s] = space((0, 4, 0, 0, 0), 0x0F, (44, 0))
+    cases["rnti_halves"] = (
+        "four DCIs of RNTIs 4 to 7 of a list of eight, each followed by candidates with a list of four",
+        config, [Transmission(0, 4, m, rnti=rntis[4 + m]) for m in range(4)], 12.0, 165)
+
     # other handsets and noise
     config = Configuration(n_rb=48, symbols=2, first_symbol=1, coreset_id=5, slot=11, n_id=41, c_rnti=0x0F0F,
                            rntis=rnti_set(0x0F0F, 0xFFFF))
@@ -364,6 +377,29 @@ def low_snr_case():
     sent += [Transmission(1, 2, rnti=0x2468, gain_db=-2.5, expect=None) for _ in range(6)]
     sent += [Transmission(1, 1, rnti=0x2468, gain_db=1.0, expect=None) for _ in range(6)]
     return ("DCIs near the error-rate knee, where the list and the CRC marks decide", config, sent, 0.0, 223)
+
+
+def knee_case():
+    config = Configuration(n_rb=275, symbols=3, first_symbol=2, coreset_id=1, slot=21, n_id=31, c_rnti=0x2468,
+                           rntis=rnti_set(0x2468))
+    config.search_spaces[0] = space((0, 0, 8, 0, 0), 0x01, (40, 0))
+    config.search_spaces[1] = space((8, 8, 0, 0, 0), 0x01, (40, 0), ue=True)
+    sent = [Transmission(0, 4, rnti=0x2468, gain_db=-6.0, expect=None) for _ in range(8)]
+    sent += [Transmission(1, 2, rnti=0x2468, gain_db=-2.5, expect=None) for _ in range(8)]
+    sent += [Transmission(1, 1, rnti=0x2468, gain_db=1.0, expect=None) for _ in range(6)]
+    return ("DCIs near the knee, most won by a path that held the second list slot", config, sent,
+            0.0, 303)
+
+
+def punctured_case():
+    config = Configuration(n_rb=96, symbols=2, first_symbol=1, coreset_id=3, slot=30, n_id=77, c_rnti=0x3131,
+                           rntis=rnti_set(0x3131))
+    config.search_spaces[0] = space((0, 0, 0, 1, 0), 0x01, (60, 0))
+    config.search_spaces[1] = space((8, 0, 0, 0, 0), 0x01, (20, 0), ue=True)
+    sent = [Transmission(0, 8, rnti=0x3131, gain_db=0.0, expect=None)]
+    sent += [Transmission(1, 1, rnti=0x3131, gain_db=1.0, expect=None) for _ in range(6)]
+    return ("a level-8 DCI that fills the accumulator, then level-1 DCIs with 20 punctured positions", config,
+            sent, 0.0, 401)
 
 
 def decoder_candidate(tag, first, K, E, N, rntis, rng, rnti=None, es_n0_db=None, llrs=None):
@@ -566,6 +602,10 @@ def main():
         build_top(name, description, config, sent, es_n0_db, seed, ingest)
     description, config, sent, es_n0_db, seed = low_snr_case()
     build_top("low_snr", description, config, sent, es_n0_db, seed, check=False)
+    description, config, sent, es_n0_db, seed = knee_case()
+    build_top("knee_slots", description, config, sent, es_n0_db, seed, check=False)
+    description, config, sent, es_n0_db, seed = punctured_case()
+    build_top("punctured_n128", description, config, sent, es_n0_db, seed, check=False)
     decoder_cases()
     return 0
 

@@ -46,6 +46,35 @@ Top
 ---
 
 The top's first run caught 22 of 30 over all modules (control logic passed), in 15 minutes
-at four threads. The survivors sit in single decoder copies (the dispatcher decides which
+at four threads. The survivors sat in single decoder copies (the dispatcher decides which
 copy decodes which candidate), in a constant of the extractor's sub-block position table,
-and in reset values of the ingest and the CORESET reader. This stays pending.
+and in reset values of the ingest and the CORESET reader.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top testbench
+     - all modules (26 needed)
+     - control logic (14 needed)
+   * - twelve runs as first written
+     - 22 of 30
+     - 16 of 20
+   * - with the RNTI-half, knee-slot and punctured vectors and the round-robin checks
+     - 27 of 30
+     - 17 of 20
+
+Three new vector files cover the second half of an eight-RNTI list in every copy, decodes
+near the knee won by list slot 1, and level-1 candidates with punctured positions after a
+level-8 candidate has filled the accumulator. The testbench now also checks that the first
+four candidates of a search land on four different decoders, as round-robin dispatch
+requires, and that four one-candidate searches give the same decode-cycle count. The three
+mutants left are these, and no input at the ports was found that shows them:
+
+* a state bit stuck in the result builder's idle compare, which also clears the pending
+  flag in the promote state, where that flag is always 0;
+* a bit of the ingest's bank-enable reset value inverted, which writes bank 5 once while the
+  ``clk`` domain is in reset; the next CORESET rewrites every word before it is searched;
+* a bit of the CORESET reader's in-flight reset value inverted, whose stray group is
+  drained within about six cycles, while the banks still belong to the ingest.
+
+Each whole mutant run of the top takes about 13 minutes at six threads.

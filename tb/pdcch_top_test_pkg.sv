@@ -768,6 +768,9 @@ package pdcch_top_test_pkg;
       expect_stats_cleared("STAT registers after clk reset");
       configure(0);
       run_scenario("geometry_rb6_s3_f3", 0);
+
+      // one candidate in each decoder
+      check_decoder_copies();
     endtask
 
     // scenario runs
@@ -775,6 +778,61 @@ package pdcch_top_test_pkg;
       foreach (names[i]) begin
         run_scenario(names[i], pressure);
       end
+    endtask
+
+    // Every decoder is free when a search starts, and a decode of N = 512 outlasts the dispatch
+    // of four candidates, so round-robin hands the first four to four different decoders.
+    function void check_first_decoders(logic [15:0] tags[$], string what);
+      int decoder_of[logic [15:0]];
+      bit used[4];
+
+      foreach (receiver.received[i]) begin
+        decoder_of[receiver.received[i].beat[0][15:0]] = int'(receiver.received[i].beat[0][52:51]);
+      end
+      foreach (tags[i]) begin
+        if (!decoder_of.exists(tags[i])) begin
+          error($sformatf("%s %s: no dci of tag 0x%04h", scenario, what, tags[i]));
+        end else if (used[decoder_of[tags[i]]]) begin
+          error($sformatf("%s %s: tag 0x%04h decoded by decoder %0d, which had an earlier candidate",
+                          scenario, what, tags[i], decoder_of[tags[i]]));
+        end else begin
+          used[decoder_of[tags[i]]] = 1;
+        end
+      end
+    endfunction
+
+    // Single-candidate searches go round the four decoders, which are copies of one design,
+    // so each takes the same decode cycles for the same candidate.
+    task check_decoder_copies();
+      longint first_max;
+      bit     used[4];
+      int     decoder;
+
+      for (int round = 0; round < 4; round++) begin
+        run_scenario("quick", 0);
+        if (receiver.received.size() != 1) begin
+          continue;
+        end
+        decoder = int'(receiver.received[0].beat[0][52:51]);
+        if (used[decoder]) begin
+          error($sformatf("quick search %0d: decoder %0d again within four searches", round, decoder));
+        end
+        used[decoder] = 1;
+        if (round == 0) begin
+          first_max = last_decode_max;
+        end else if (last_decode_max != first_max) begin
+          error($sformatf("quick search %0d: STAT_DECODE_MAX %0d in decoder %0d, %0d in the first search", round,
+                          last_decode_max, decoder, first_max));
+        end
+      end
+    endtask
+
+    task test_rnti_list();
+      run_list('{"rnti_list", "rnti_turn0", "rnti_turn1", "rnti_turn2"}, 1);
+
+      // lists of four loaded behind lists of eight in each decoder
+      run_scenario("rnti_halves", 1);
+      check_first_decoders('{16'h0010, 16'h0011, 16'h0012, 16'h0013}, "first four candidates");
     endtask
 
     task test_workload();
@@ -1553,8 +1611,8 @@ package pdcch_top_test_pkg;
                                     "geometry_rb275_s3_f3"}, 0);
         "vectors": run_list('{"interleave_b2_r2", "interleave_b3_r3", "interleave_b6_r3", "interleave_b6_r6",
                               "two_sizes", "search_spaces", "ingest_drop"}, 1);
-        "slots": run_list('{"hash_slot7", "hash_slot42", "search_spaces"}, 0);
-        "rnti_list": run_list('{"rnti_list", "rnti_turn0", "rnti_turn1", "rnti_turn2"}, 1);
+        "slots": run_list('{"knee_slots", "punctured_n128", "hash_slot7", "hash_slot42", "search_spaces"}, 0);
+        "rnti_list": test_rnti_list();
         "noise": run_list('{"noise_only", "other_handsets", "low_snr"}, 1);
         "opener": test_opener();
         "pressure": test_pressure();
