@@ -90,12 +90,12 @@ Power
 -----
 
 The block has one supply and one ground. Its supply pins are M7 straps over the whole L,
-0.544 um wide at a pitch of 10.8 um for each net, with VDD and VSS 0.8 um apart. The
+0.544 um wide at a pitch of 3.6 um for each net, with VDD and VSS 0.8 um apart. The
 parent feeds them where its M8 straps cross them. The block's grid assumes M8 straps
 every 43.2 um for each net, with VDD and VSS 21.6 um apart (VDD at y = 10.8 + 43.2 k and
-VSS at y = 32.4 + 43.2 k from the block's south edge). At 1.6 W/mm2 the drop along M7
-between these feed points is estimated at 0.6%. The sign-off drop analysis has not run
-yet. The grid does not change between the two revisions.
+VSS at y = 32.4 + 43.2 k from the block's south edge). Fed there, the block's static drop
+is 1.12% on VDD and 1.13% on VSS at the top, with each partition's own drop of 1.10% on
+top of it inside the partition. The grid does not change between the two revisions.
 
 The block's static IR drop is at most 3% of each rail, counted from its M7 pins, and the
 parent's drop to those pins is outside it. The block uses M1 to M7 inside the L, so the

@@ -804,15 +804,17 @@ Partitions route and carry supply on M1 to M6, and the top on M1 to M7.
    * - M7
      - top
      - 0.544
-     - 10.8
+     - 3.6
      - VDD and VSS straps 0.8 um apart over the whole L, landing on the partitions' M6,
        which are the top's supply pins
 
 The parent feeds the top where its M8 straps would cross the M7 straps of the same net.
 The M8 straps are taken to run every 43.2 um for each net, with VDD and VSS 21.6 um
-apart, so each M7 strap is fed every 43.2 um. At 1.6 W/mm2 the drop along M7 between feed
-points is estimated at 0.6%. The sign-off drop analysis, which has not run yet, must
-confirm it.
+apart, so each M7 strap is fed every 43.2 um. The sign-off drop analysis at the power of
+the workload (168.8 mW, each partition counted with its own run's 32.9 mW) found 2.24% on
+VDD with the M7 straps at the first pitch of 10.8 um, against the top's 1.5%, and 1.12% at
+3.6 um (run record "Clock tree, routing and sign-off of the top"). The drop rests on the
+macros' power budgets and is an estimate.
 
 Static IR drop is limited to 3% per rail, split as 1.5% at the top and 1.5% in the
 partition, because the drops of the two levels add. At the top each partition instance

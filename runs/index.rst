@@ -81,6 +81,24 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - 10,761 core, 53.5%
+   * - top routing 1
+     - top, M7 straps at 10.8 um
+     - GDS and sign-off
+     - 132.2
+     - 0
+     - 6.9
+     - 0
+     - 0
+     - L at 53.2%
+   * - top routing 2
+     - top, M7 straps at 3.6 um
+     - GDS and sign-off
+     - 118.0
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - L at 53.3%
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -95,3 +113,4 @@ both the router's checker and the kit's deck.
    2026-12-23-trial-placement
    2026-12-23-mutants
    2026-12-23-partition-routing
+   2026-12-23-top-routing

@@ -1,4 +1,18 @@
 name,figure,value
+pdcch_blind_decoder,bench_cycles_per_candidate,447
+pdcch_blind_decoder,bench_decode_cycles,2009
+pdcch_blind_decoder,cell_area_um2,4079.02
+pdcch_blind_decoder,core_area_um2,137226
+pdcch_blind_decoder,die_area_um2,138831
+pdcch_blind_decoder,excepted_endpoints,0
+pdcch_blind_decoder,exceptions,2
+pdcch_blind_decoder,hold_slack_ns,0.009942
+pdcch_blind_decoder,period_ns,1.299
+pdcch_blind_decoder,power_mw,168.831
+pdcch_blind_decoder,setup_slack_ns,0.117977
+pdcch_blind_decoder,synth_cells,16920
+pdcch_blind_decoder,timed_endpoints,21638
+pdcch_blind_decoder,wire_length_um,235378
 polar_list_decoder,bench_decode_cycles,2008
 polar_list_decoder,cell_area_um2,4256.57
 polar_list_decoder,core_area_um2,10760.9

@@ -44,3 +44,20 @@ export PDN_TCL = $(top_dir)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(project_dir)/flow/common/scan_stitch.tcl
+
+# clock tree
+# port registers must sit within 5% of the period of the mean arrival, and the bound on all
+# skew is the partition's 30 ps
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+include $(project_dir)/tools/router.mk
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_FILE ?= $(SDC_FILE)
+export PRE_CTS_TCL = $(top_dir)/pre_cts.tcl
+export POST_CTS_TCL = $(top_dir)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# GDS, with the partition copies merged in
+export PARTITION_GDS ?= $(project_dir)/build/polar_list_decoder/final/final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)

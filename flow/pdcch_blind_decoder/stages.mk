@@ -17,10 +17,13 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES='$(abspath $(top_sources))' \
 	SDC_FILE=$(abspath $(top_sdc)) \
 	PARTITION_VIEWS=$(partition_views) \
+	PARTITION_GDS=$(partition_final)/final.gds \
+	FILL_CELLS='$(partition_fill)' \
 	$(flow_programs) \
 	-o $(top_netlist) -o $(top_results)/1_2_yosys.sdc
 
 .PHONY: top-views top-synth top-floorplan top-place top-check-placed top-check top-picture top-feeds clean-top
+.PHONY: top-cts top-route top-final top-routed-picture
 
 # partition views, which the partition's own stages make from its routed database
 top-views: $(partition_views)/$(partition).lef $(partition_libs)
@@ -68,6 +71,35 @@ top-picture: $(top_results)/3_place.odb
 top-feeds: $(top_results)/3_place.odb
 	DEF_FILE=$(top_results)/3_place.def FEED_POINTS=$(top_work)/place/power_sources.toml \
 	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/$(top)/feed_points.tcl RUN_LOG_NAME_STEM=3_feed_points
+
+# the later stages start from the placed database as it stands, without placing again
+top_final := $(top_work)/final
+
+top-cts: $(top_results)/3_place.odb
+	$(top_flow) cts
+	REPORT_STAGE=4_cts $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=4_report
+
+top-route: top-cts
+	$(top_flow) route
+
+# the partition copies' GDS is merged into the top's, and sign-off reads the final DEF
+top-final: top-route $(partition_final)/final.gds
+	$(top_flow) finish
+	REPORT_STAGE=6_final $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_report_stage
+	mkdir -p $(top_final)
+	cp $(top_results)/6_final.def $(top_final)/final.def
+	cp $(top_results)/6_final.gds $(top_final)/final.gds
+	cp $(top_results)/6_final.v $(top_final)/final.v
+	cp $(top_results)/6_final_report.spef $(top_final)/final.spef
+
+$(top_results)/6_final.odb:
+	$(MAKE) --no-print-directory top-final
+
+top-routed-picture: $(top_results)/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(top_final)/final.def \
+	PICTURE=$(top_work)/$(top)_routed.png PICTURE_HIDDEN_LAYERS='M1 M2 V1 V2 V3 V4 V5 V6' PICTURE_SIGNALS=1 \
+	$(top_flow) run OPENROAD_EXE=$(shell command -v openroad) \
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=6_picture
 
 clean-top:
 	rm -rf $(top_work)

@@ -29,11 +29,13 @@ proc link_flat_mode {top partition mode sdc corner top_dir partition_dir clock_t
     if {[llength $copies] == 0} {
         error "no instance of $partition in $top"
     }
-    set partition_spef [require_spef $partition_dir/parasitics/$corner.spef]
+    # sign-off names its parasitics after the kit's corners
+    set spef_name [dict get {slow SS fast FF typical TT} $corner]
+    set partition_spef [require_spef $partition_dir/parasitics/$spef_name.spef]
     foreach copy $copies {
         read_spef -path [get_full_name $copy] $partition_spef
     }
-    set top_spef [require_spef $top_dir/parasitics/$corner.spef]
+    set top_spef [require_spef $top_dir/parasitics/$spef_name.spef]
     read_spef $top_spef
 
     set ::env(SIGNOFF_MODE) $mode

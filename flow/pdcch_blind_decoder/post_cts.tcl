@@ -1,0 +1,220 @@
+# port delays count from the mean arrival of the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_FILE)
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# nets of a clock's tree that lead back to its port through buffers alone, with no clock gate
+proc tree_nets {port} {
+    set block [ord::get_db_block]
+    set nets {}
+    set reached [list [[$block findBTerm $port] getNet]]
+    while {[llength $reached]} {
+        set net [lindex $reached 0]
+        set reached [lrange $reached 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend reached [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# mean late arrival at the scan flops of a clock, or at the given register clock pins
+proc mean_arrival {clock {pins {}}} {
+    if {![llength $pins]} {
+        set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    }
+    set arrivals {}
+    foreach pin $pins {
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {[string match SDFH* [$master getName]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no scan flop clocked by $clock among [llength $pins] pins"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc clock_buffer {name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    return $buffer
+}
+
+# delays a clock's whole tree by buffers at its root, one at a time, until its mean arrival
+# is within 5 ps of the given one, or twelve buffers are in
+proc delay_tree {port target} {
+    set block [ord::get_db_block]
+    set term [$block findBTerm $port]
+    set x [ord::dbu_to_microns [[[lindex [$term getBPins] 0] getBBox] xMin]]
+    set count 0
+    while {[mean_arrival $port] < $target - 5.0 && $count < 12} {
+        set root [[$term getNet] getName]
+        insert_buffer -net $root -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x 3.0] \
+            -buffer_name clkbuf_${port}_root -net_name ${port}_root
+        estimate_parasitics -placement
+        incr count
+    }
+    return $count
+}
+
+# two trees
+# the crossing registers between clk and axi_clk are balanced by delaying the earlier tree
+set clk_mean [mean_arrival clk]
+set axi_mean [mean_arrival axi_clk]
+puts [format "clock tree: mean arrival clk %.1f ps, axi_clk %.1f ps" $clk_mean $axi_mean]
+if {$axi_mean < $clk_mean} {
+    set added [delay_tree axi_clk $clk_mean]
+} else {
+    set added [delay_tree clk $axi_mean]
+}
+set clk_mean [mean_arrival clk]
+set axi_mean [mean_arrival axi_clk]
+puts [format "clock tree: %d root buffers, mean arrival clk %.1f ps, axi_clk %.1f ps" $added $clk_mean $axi_mean]
+
+# bank clock buffers
+# each bank gets one or two buffers, fed from whichever of the nearest ungated clk nets brings
+# its clock pin closest to the mean register arrival; the first buffer stands where it taps
+# the tree, so that the long wire to the bank loads no tree net
+set trunk [tree_nets clk]
+set index 0
+foreach iterm $::bank_clock_pins {
+    set name [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set last [clock_buffer clkbuf_bank_${index}_1 $pin_x $pin_y]
+    set first [clock_buffer clkbuf_bank_${index}_0 $pin_x $pin_y]
+    incr index
+    $iterm connect [[$last findITerm Y] getNet]
+
+    set nearest {}
+    foreach net $trunk {
+        set distance {}
+        foreach load [$net getITerms] {
+            lassign [[$load getInst] getLocation] x y
+            set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance eq {} || $span < $distance} {
+                set distance $span
+                set tap [list $x $y]
+            }
+        }
+        if {$distance ne {}} {
+            lappend nearest [list $distance $net $tap]
+        }
+    }
+    set nearest [lsort -integer -index 0 $nearest]
+
+    set best {}
+    foreach candidate [lrange $nearest 0 11] {
+        lassign $candidate distance net tap
+        foreach stages {1 2} {
+            if {$stages == 1} {
+                $last setLocation {*}$tap
+                [$last findITerm A] connect $net
+            } else {
+                $last setLocation $pin_x $pin_y
+                $first setLocation {*}$tap
+                [$first findITerm A] connect $net
+                [$last findITerm A] connect [[$first findITerm Y] getNet]
+            }
+            estimate_parasitics -placement
+            set gap [expr {abs([get_property [get_pins $name/clk] arrival_max_rise] - $clk_mean)}]
+            if {$best eq {} || $gap < [lindex $best 0]} {
+                set best [list $gap $net $tap $stages $distance]
+            }
+            [$first findITerm A] disconnect
+            [$last findITerm A] disconnect
+        }
+    }
+    lassign $best gap net tap stages distance
+    if {$stages == 1} {
+        $last setLocation {*}$tap
+        [$last findITerm A] connect $net
+        set unused [[$first findITerm Y] getNet]
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $unused
+    } else {
+        $last setLocation $pin_x $pin_y
+        $first setLocation {*}$tap
+        [$first findITerm A] connect $net
+        [$last findITerm A] connect [[$first findITerm Y] getNet]
+    }
+    puts [format "clock tree: %s on %s through %d buffers, %.1f um away, %.1f ps from the mean" \
+        $name [$net getName] $stages [ord::dbu_to_microns $distance] $gap]
+}
+global_connect
+estimate_parasitics -placement
+
+# partition clocks
+# the tree builder balances each partition by the insertion of its view (max_clock_tree_path);
+# its registers are checked here against the top registers that feed it and take its results
+set views [open $::env(PARTITION_VIEWS)/polar_list_decoder_slow.lib]
+set text [read $views]
+close $views
+if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion]} {
+    error "no max_clock_tree_path in the partition's slow view"
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "polar_list_decoder"} {
+        continue
+    }
+    set name [$inst getName]
+    set neighbours {}
+    foreach pin [get_fanin -to [get_pins $name/cand_*] -startpoints_only] {
+        if {[get_property $pin is_register_clock]} {
+            lappend neighbours $pin
+        }
+    }
+    foreach pin [get_fanout -from [get_pins $name/res_*] -endpoints_only] {
+        foreach candidate [get_pins -of_objects [get_property $pin instance]] {
+            if {[get_property $candidate is_register_clock]} {
+                lappend neighbours $candidate
+            }
+        }
+    }
+    set target [mean_arrival clk $neighbours]
+    set inner [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]
+    puts [format "clock tree: %s clock pin %.1f ps, its registers %.1f ps, %d top registers beside it %.1f ps" \
+        $name [expr {$inner - $insertion}] $inner [llength $neighbours] $target]
+}
+
+report_clock_skew
+
+# scan enable
+# the partitions' scan_en pins get a branch of their own from the port, because the shared
+# tree to the top's scan flops leaves them 200 to 300 um and a dozen buffers from the pin
+set scan_port [$block findBTerm scan_en]
+set scan_root [$scan_port getNet]
+set scan_x [[[lindex [$scan_port getBPins] 0] getBBox] xMin]
+set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_en_partitions]
+$scan_buffer setLocation $scan_x [ord::microns_to_dbu 3.0]
+$scan_buffer setPlacementStatus PLACED
+set scan_branch [odb::dbNet_create $block scan_en_partitions_net]
+[$scan_buffer findITerm A] connect $scan_root
+[$scan_buffer findITerm Y] connect $scan_branch
+foreach index {0 1 2 3} {
+    set iterm [[$block findInst u_decoder$index] findITerm scan_en]
+    $iterm disconnect
+    $iterm connect $scan_branch
+}
+global_connect
+estimate_parasitics -placement
+repair_design
+
+# repair and legalization
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
