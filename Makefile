@@ -228,3 +228,20 @@ top-scan-test: $(top_results)/3_place.odb $(partition_results)/6_final.odb
 	$(scan_shift) $(scan_work)/$(top) $(top)_scan_tb \
 		$(top_results)/3_place.odb $(top_reports)/scan_chains.tsv \
 		$(partition_results)/6_final.odb $(partition_reports)/scan_chains.tsv
+
+# every level from a clean checkout to GDS, the sign-off command on each, and the project's own
+# checks that it does not make; a failure here is the next piece of work
+.PHONY: signoff
+signoff: final views top-final
+	signoff run signoff/$(partition).toml -j $(NUM_CORES)
+	signoff run signoff/$(top).toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory four-state scan-test-routed flat-timing clock-report vt-share
+
+# the same shift through the routed databases of both levels
+.PHONY: scan-test-routed
+scan-test-routed: $(top_results)/6_final.odb $(partition_results)/6_final.odb
+	$(scan_shift) $(scan_work)/$(partition)_routed $(partition)_scan_tb \
+		$(partition_results)/6_final.odb $(partition_reports)/scan_chains.tsv
+	$(scan_shift) $(scan_work)/$(top)_routed $(top)_scan_tb \
+		$(top_results)/6_final.odb $(top_reports)/scan_chains.tsv \
+		$(partition_results)/6_final.odb $(partition_reports)/scan_chains.tsv

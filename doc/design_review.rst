@@ -197,8 +197,9 @@ run records are named by their titles.
        which path matches and on ``LIST_SIZE`` (up to ``LIST_SIZE`` - 1 cycles), and the
        result header's count has no exact rule that a testbench could check.
      - minor
-     - Not fixed yet. The testbenches check only the 2,400-cycle bound. A result step of
-       fixed length is planned before RTL freeze.
+     - Not fixed at RTL freeze. The testbenches check only the 2,400-cycle bound, which
+       every decode meets by more than 390 cycles. A result step of fixed length stays a
+       candidate change with this finding as its reason.
      - run test=stream of the partition testbench (at most 2,400 cycles between results)
 
 One review also noted that a list size other than 8 changes the macro count. The design

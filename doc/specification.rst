@@ -14,7 +14,12 @@ What is seen at the ports and registers is given in the Interface chapter, and w
 computed for each candidate in the chapter Candidate processing and decoding. This
 chapter describes the design as built. The list size and both outlines were set from the
 first synthesis and the trial placement (run records "List size from the first synthesis"
-and "Trial placement of both levels"). RTL freeze has not been declared yet.
+and "Trial placement of both levels").
+
+RTL freeze is declared at commit 0145e60 ("Write the partial-sum groups with constant part
+selects"), after both levels were routed and signed off at the base period. A later change
+of the RTL needs a reason from a report, a review finding or a failing test, and the
+B-stepping changes no logic.
 
 Levels and units
 ----------------
@@ -674,8 +679,10 @@ Floorplan
 Utilization is the area of standard cells and taps, fill and decap excluded, plus
 macros, over the core area. At the top the partitions count as macros and the core is the
 L itself. A script of the project measures it, because the sign-off figure uses the
-bounding box. The outlines below were sized from the trial placement and enter the limits
-as a die-area goal at RTL freeze.
+bounding box. The outlines below were sized from the trial placement. At RTL freeze they are
+to enter the locked limits as a die-area goal (86.778 x 129.33 um for the partition, a
+372.6 um square less its 186.3 um notch for the top); the limits in the repository do not
+hold that goal yet.
 
 .. list-table:: sizes
    :header-rows: 1

@@ -266,7 +266,24 @@ Not run
 -------
 
 The B-stepping period was not run at the top, and the partition clock pins were not moved
-after the flat clock report. The top's whole sign-off run was not repeated after the
-partition passed, so the top is not signed off.
+after the flat clock report.
+
+Whole run after the partition passed
+------------------------------------
+
+Once the partition's own whole run gave SIGNOFF PASS on the same GDS, the top's whole run
+was repeated on the same layout (``signoff run signoff/pdcch_blind_decoder.toml -j 8``, 37
+minutes) and passed every check:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1611 s
+   PASS  routing      6 of 6 items passed, 1730 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS pdcch_blind_decoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing on the two levels' final netlists and parasitics from these runs
+(``make flat-timing``) gave the figures above, and the clock report and the SLVT share
+(``make clock-report vt-share``, 2.9% in the partition and 4.4% at the top) passed.
 
 .. image:: pictures/pdcch_blind_decoder_routed.png

@@ -9,46 +9,72 @@ one of the handset's RNTIs to the L1 control processor. It is built on ASAP7 in 
 the top `pdcch_blind_decoder` with eight 256x64 CORESET banks, and the hardened partition
 `polar_list_decoder`, placed four times, each with six two-port register files.
 
-![placed top level](runs/pictures/pdcch_blind_decoder_placed.png)
+![routed top level](runs/pictures/pdcch_blind_decoder_routed.png)
 
-The design is **not signed off**. It has reached the trial netlist: both levels are placed
-on their designed floorplans at the real clock. Clock tree, routing, GDS and the sign-off
-run have not been done yet.
+## Status
+
+The base revision (770 MHz, 1.299 ns) is routed to GDS at both levels, and each level's
+whole sign-off run gives **SIGNOFF PASS**, as do the project's own checks (flat timing
+across the hierarchy, scan shift through every chain of the routed netlists, four-state
+simulation after reset, clock report, SLVT share). The B-stepping revision (800 MHz by
+timing ECO) has not been started, so the block as a whole is **not signed off**: it is
+delivered in two revisions and only the first exists. RTL freeze is declared at commit
+`0145e60` (see the specification). Figures that rest on the macros'
+typical-only views (timing, power, IR drop) are estimates.
 
 ## Targets and results
 
-Figures from the trial placement (run record "Trial placement of both levels") and the
-list-size synthesis (run record "List size from the first synthesis"), at commit
-`TRIAL_COMMIT`. Timing at placement uses ideal clocks and estimated wires; timing that
-rests on the register files' and banks' typical-only views is an estimate.
+Figures from the whole sign-off runs recorded in `runs/signoff.csv` and the run records
+"Clock tree, routing and sign-off of the partition" and "Clock tree, routing and sign-off
+of the top", with the flow at commit `1a6d1a9`. The top's layout was built from the RTL
+at `0145e60`. The partition's layout was synthesized just before that commit, which only
+rewrote how the partial sums are written, and the sign-off `rtl` check proves the routed
+partition equal to the RTL at `0145e60`; `make signoff` rebuilds it from that RTL.
 
-| target | limit | partition | top | source |
+| target | limit | partition | top | run |
 |---|---|---|---|---|
-| core period, base | 1.299 ns | placed WNS +144.0 ps (functional), +111.5 ps (flow) | placed WNS +129.7 ps (functional), -223.7 ps (flow, `scan_en` to the partitions) | trial placement |
-| core period, B-stepping | 1.250 ns | not run | not run | |
-| hold at FF | 8 ps uncertainty | -5.2 ps before the tree | -35.0 ps before the tree | trial placement |
-| SLVT share | at most 35% (25% at base) | 5.1% | 1.3% | trial placement |
-| utilization | 52% | 52.0% | 52.4% over the L | trial placement |
-| cells after synthesis | 48,000 / 32,000 planned x 1.5 | 24,274 | 16,642 | list-size synthesis |
-| decode cycles, 512-bit candidate | at most 2,400 | 2,008 (K = 164, RTL simulation) | | decoder RTL simulation |
-| cycles per candidate, sustained | at most 600 | | not measured by the testbench yet | |
-| static IR drop | 1.5% per level | not run | not run | |
-| sign-off (`signoff run`) | SIGNOFF PASS | not run | not run | |
+| setup at SS, base period 1.299 ns | slack >= 0 | +61.2 ps | +118.0 ps | sign-off |
+| hold at SS and FF | slack >= 0 | +11.4 ps | +9.9 ps | sign-off |
+| flat timing across the hierarchy | slack >= 0 | | setup +70.5 ps (SS), hold +10.0 ps (FF), both modes | `make flat-timing` |
+| core period after ECO, 1.250 ns | slack >= 0 | not run | not run | |
+| SLVT share | at most 35% (25% at base) | 2.9% | 4.4% | sign-off, `make vt-share` |
+| utilization | 52% | 53.5% routed (52.0% placed) | 53.3% routed (52.4% placed) over the L | run records |
+| static IR drop | 1.5% per level | 1.10% | 1.13% | sign-off |
+| clock skew | | 17.8 ps | 29.1 ps | sign-off |
+| decode cycles, 512-bit candidate | at most 2,400 | 2,008 | | testbench, `bench_decode_cycles` |
+| cycles per candidate, sustained | at most 600 | | 447 | testbench, `bench_cycles_per_candidate` |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | sign-off |
+| DRC, LVS, routing | clean | clean | clean | sign-off |
+| cells after synthesis | 1.5 x 48,000 / 32,000 | 24,268 | 16,920 | sign-off `size` |
+
+## Open items
+
+- The equivalence checker ends without a decision on the placed partition at list size 5
+  (it proved list size 4 in 13 s). It stays in CI as a listed miss (`tests/ci_misses.txt`);
+  the sign-off command's `rtl` and `equiv` checks prove both routed levels equal to the RTL.
+- The decode-cycle count in a result header depends on which list path matches, by up to
+  `LIST_SIZE` - 1 cycles (design review case 21).
+- The partitions' registers are clocked 38 to 43 ps after the top registers beside them at
+  SS; nothing fails on it, and the partition clock pins should be tapped earlier.
+- The reference model's LLR-width and false-alarm studies ran at a list of 8, not 5.
+- The 800 MHz B-stepping ECO, its sign-off configuration and the second GDS set.
 
 ## Building and testing
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform, the team's synthesis,
-router, simulator and equivalence tools (versions and which tool runs each step are in
+router, simulator and equivalence tools (versions, and which tool runs each step, are in
 `tools/README.rst`), Verilator, Python 3 with numpy, and the machine's `signoff` command,
 which is the project's sign-off: only its SIGNOFF PASS signs a level off.
 
     make ci              # the test command: model, documents, function checks, placement, equivalence, early checks
+    make signoff         # both levels from a clean checkout to GDS, sign-off, and the project's own checks
     make place           # partition through placement
-    make top-place       # top through placement, with the partition's views
+    make final views     # partition to GDS and its views for the top
+    make top-final       # top to GDS with the partitions merged
     make pictures        # small layout pictures for runs/
 
-`.ci/run` installs the packages it needs and calls `make ci`. `build/` holds every built
-file and is never committed.
+`.ci/run` installs the packages it needs and calls `make ci`. `build/` holds every built file
+and is never committed.
 
 ## Where things are
 
