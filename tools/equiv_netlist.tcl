@@ -2,17 +2,20 @@ read_db $::env(EQUIV_DATABASE)
 set block [ord::get_db_block]
 
 # scan outputs
-# the chains are stitched in the layout while the RTL ties these outputs low, so they are
-# compared on neither side; the nets stay behind as inner wires
+# against the RTL the chains are left out, because they are stitched in the layout while the
+# RTL ties these outputs low; the nets stay behind as inner wires
 set removed 0
-foreach bterm [$block getBTerms] {
-    if {[string match $::env(EQUIV_REMOVED_PORTS) [$bterm getName]]} {
-        odb::dbBTerm_destroy $bterm
-        incr removed
+set removed_ports [expr {[info exists ::env(EQUIV_REMOVED_PORTS)] ? $::env(EQUIV_REMOVED_PORTS) : ""}]
+if {$removed_ports ne ""} {
+    foreach bterm [$block getBTerms] {
+        if {[string match $removed_ports [$bterm getName]]} {
+            odb::dbBTerm_destroy $bterm
+            incr removed
+        }
     }
-}
-if {!$removed} {
-    error "no port matches $::env(EQUIV_REMOVED_PORTS)"
+    if {!$removed} {
+        error "no port matches $removed_ports"
+    }
 }
 
 # taps, fill and decap have no logic
@@ -25,5 +28,12 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 
+set written 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $physical} {
+        incr written
+    }
+}
+
 write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)
-puts "netlist of [$block getName]: $removed scan outputs removed"
+puts "netlist of [$block getName]: $written instances, $removed ports removed"

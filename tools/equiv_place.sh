@@ -40,7 +40,11 @@ verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [${quoted_libraries%, }]
 mode: replace
-golden_x: free
+# an x of the RTL may take the netlist's value, as in the sign-off command's equivalence check;
+# the three-bit slot indexes of the five-entry path arrays can read past the end (SV-276), where
+# the language leaves the value open, and under free, where the netlist has to match every value
+# there, the checker finds no relation between the registers
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk']
 # functional mode alone, because the scan flops and their shift path are added after synthesis
