@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_decode_cycles"
 max = 2400
+
+# outline at 52% utilization, frozen with the RTL: 86.778 x 129.33 um
+[[goal]]
+figure = "die_area_um2"
+min = 11100
+max = 11250
