@@ -1,5 +1,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+
+# the placed database by default, or the routed one with CHECK_STAGE=6_final
+set stage 3_place
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+    set stage $::env(CHECK_STAGE)
+}
+foreach suffix {odb sdc} {
+    if {![file exists $::env(RESULTS_DIR)/$stage.$suffix]} {
+        error "missing $::env(RESULTS_DIR)/$stage.$suffix"
+    }
+}
+load_design $stage.odb $stage.sdc
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -29,6 +40,39 @@ foreach net [$block getNets] {
             }
         }
     }
+}
+
+# signal wires up to the top layer, once routed
+set routed_nets 0
+set layer_shapes {}
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr routed_nets
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        dict incr layer_shapes [$layer getName]
+        if {[$layer getRoutingLevel] > $top_level} {
+            lappend failures "net [$net getName] is routed on [$layer getName]"
+            break
+        }
+    }
+}
+if {$stage ne "3_place" && $routed_nets == 0} {
+    lappend failures "$stage has no routed signal net"
 }
 
 # pins: signals on the south edge, supplies on the top layer
@@ -103,7 +147,9 @@ foreach inst [$block getInsts] {
     if {![string match CORE* [$master getType]]} {
         continue
     }
-    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] ne "CORE_SPACER" && ![string match DECAP* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
     set box [$inst getBBox]
     foreach macro $macros {
         set keep [$macro getBBox]
@@ -126,10 +172,10 @@ foreach inst [$block getInsts] {
                 break
             }
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName] -> kind]} {
                 break
             }
-            incr inversions [expr {$kind eq "INV"}]
+            incr inversions [string match *INV $kind]
             set enable [[$driver getInst] findITerm A]
         }
         if {$net eq "NULL" || $inversions % 2 || "scan_en" ni [lmap term [$net getBTerms] {$term getName}]} {
@@ -141,7 +187,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# utilization of cells, taps and macros
+# utilization of cells, taps and macros, fill and decap excluded
 # below 40% the core is larger than the clock tree and repair can fill
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -149,7 +195,12 @@ if {$utilization > 52.0 || $utilization < 40.0} {
     lappend failures [format "utilization %.1f%% outside 40 to 52%%" $utilization]
 }
 
-puts [format "utilization %.1f%%, %d macros, %d scan flops" $utilization [llength $macros] $scan_flops]
+puts "stage $stage"
+puts [format "utilization %.1f%% (cells and taps %.1f um2, macros %.1f um2, core %.1f um2), %d macros, %d scan flops" \
+    $utilization $cell_area $macro_area $core_area [llength $macros] $scan_flops]
+if {$routed_nets} {
+    puts "$routed_nets routed signal nets, shapes by top layer: $layer_shapes"
+}
 if {[llength $failures]} {
     puts [join [lrange $failures 0 49] \n]
     error "floorplan and scan targets: [llength $failures] faults"

@@ -1,9 +1,22 @@
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
+# a database of the router's own, or a DEF read against the flow's LEFs
+if {[info exists ::env(CHECK_DATABASE)] && $::env(CHECK_DATABASE) ne ""} {
+    set source $::env(CHECK_DATABASE)
+    if {![file exists $source]} {
+        error "missing $source"
+    }
+    read_db $source
+} else {
+    set source $::env(CHECK_DEF)
+    if {![file exists $source]} {
+        error "missing $source"
+    }
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    read_def $source
 }
-read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -84,13 +97,6 @@ foreach net [$block getNets] {
                 fail "[$net getName] strap above $top_layer"
                 break
             }
-        }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [overlaps $box {*}$notch]} {
-            fail "net [$net getName] is routed into the notch"
         }
     }
 }
@@ -204,6 +210,66 @@ if {$partition ne "NULL"} {
     }
 }
 
+# signal wires, once routed: none in the notch, none above the top layer, and only the top layer
+# over a partition copy, whose pins the wires reach from outside its edge
+set pin_reach [ord::microns_to_dbu 0.5]
+set covered {}
+dict for {name plan} $arms {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        set box [$inst getBBox]
+        lappend covered [list $name [expr {[$box xMin] + $pin_reach}] [expr {[$box yMin] + $pin_reach}] \
+            [expr {[$box xMax] - $pin_reach}] [expr {[$box yMax] - $pin_reach}]]
+    }
+}
+set routed_nets 0
+set layer_shapes {}
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr routed_nets
+    set faults {}
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        set level [$layer getRoutingLevel]
+        dict incr layer_shapes [$layer getName]
+        set box [$shape getBox]
+        if {[overlaps $box {*}$notch]} {
+            dict set faults notch "net [$net getName] is routed into the notch at ([um [$box xMin]], [um [$box yMin]])"
+        }
+        if {$level > $top_level} {
+            dict set faults layer "net [$net getName] is routed on [$layer getName], above $top_layer"
+        }
+        if {$level < $top_level} {
+            foreach copy $covered {
+                if {[overlaps $box {*}[lrange $copy 1 end]]} {
+                    dict set faults [lindex $copy 0] "net [$net getName] crosses [lindex $copy 0] on [$layer getName]"
+                }
+            }
+        }
+    }
+    foreach message [dict values $faults] {
+        fail $message
+    }
+}
+dict set figures "routed signal nets" $routed_nets
+if {$routed_nets} {
+    dict set figures "shapes by top layer" $layer_shapes
+}
+
 # banks: two columns in the corner quadrant, pins facing the channel between them
 set bank_master fakeram_256x64
 set banks {}
@@ -280,6 +346,7 @@ if {$plain} {
     fail "$plain flip-flops have no scan input"
 }
 
+puts "checked $source"
 dict for {name value} $figures {
     puts [format "%-28s %s" $name $value]
 }

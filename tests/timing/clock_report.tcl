@@ -109,6 +109,11 @@ proc registers_ahead {objects} {
     return [dict keys $found]
 }
 
+# Every skew is held to the 30 ps that bounds the tree builder at both levels: the registers of
+# one level, the mean of each partition copy against the top's own registers, and the registers
+# on each side of a crossing between the clocks.
+set skew_limit 30.0
+
 set failures {}
 set report_file $report_dir/clocks_$corner.txt
 set report [open $report_file w]
@@ -166,6 +171,7 @@ foreach clock $clock_names {
     }
     puts $report [format "  %-36s %9s %9s %9s %9s %9s" sinks count earliest mean latest skew]
     puts $report [summary_line "every register" $all_values]
+    set level_means {}
     foreach level [concat $own $copies] {
         set values {}
         dict for {pin time} $arrival {
@@ -175,6 +181,30 @@ foreach clock $clock_names {
         }
         if {[llength $values] > 0 || $level eq $own} {
             puts $report [summary_line "registers of $level" $values]
+        }
+        if {[llength $values] == 0} {
+            continue
+        }
+        dict set level_means $level [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        if {$skew > $skew_limit} {
+            lappend failures [format "%s at %s: skew of the registers of %s is %.1f ps, above %.1f ps" \
+                $clock $corner $level $skew $skew_limit]
+        }
+    }
+
+    # insertion delay of each partition copy against the top's own registers
+    if {[dict exists $level_means $own]} {
+        foreach copy $copies {
+            if {![dict exists $level_means $copy]} {
+                continue
+            }
+            set offset [expr {[dict get $level_means $copy] - [dict get $level_means $own]}]
+            puts $report [format "  insertion of %s against %s: %+.1f ps" $copy $own $offset]
+            if {abs($offset) > $skew_limit} {
+                lappend failures [format "%s at %s: mean insertion of %s is %+.1f ps from that of %s, beyond %.1f ps" \
+                    $clock $corner $copy $offset $own $skew_limit]
+            }
         }
     }
     puts $report [summary_line "macros" $macro_values]
@@ -215,6 +245,12 @@ foreach clock $clock_names {
             set widest [expr {max([tcl::mathfunc::max {*}$launch_values] - [tcl::mathfunc::min {*}$capture_values], \
                 [tcl::mathfunc::max {*}$capture_values] - [tcl::mathfunc::min {*}$launch_values])}]
             puts $report [format "  widest launch to capture difference %.1f ps" $widest]
+            if {$widest > $skew_limit} {
+                lappend failures [format "%s to %s at %s: launch and capture registers differ by %.1f ps, above %.1f ps" \
+                    $clock $other $corner $widest $skew_limit]
+            }
+        } elseif {[llength $ends] > 0} {
+            lappend failures "$clock to $other at $corner: [llength $ends] crossing paths without tree registers on both sides"
         }
     }
 
@@ -293,4 +329,4 @@ if {[llength $failures] > 0} {
     }
     exit 1
 }
-puts "clock report at $corner: every port register within its bound"
+puts "clock report at $corner: skew, insertion, crossings and port registers within their bounds"
