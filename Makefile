@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
 .SHELLFLAGS := -o pipefail -c
 
 include tools/flow.mk
@@ -91,10 +92,10 @@ partition_libs := $(foreach corner,$(view_corners),$(partition_views)/$(partitio
 
 views: $(partition_views)/$(partition).lef $(partition_libs)
 
-$(partition_views)/$(partition).lef $(partition_libs) &: $(partition_results)/6_final.odb flow/$(partition)/views.tcl constraints/$(partition).sdc
+$(partition_views)/$(partition).lef $(partition_libs) &: $(partition_results)/6_final.odb flow/common/views.tcl constraints/$(partition).sdc
 	for corner in $(view_corners); do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(partition_views) \
-		$(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/$(partition)/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
+		VIEW_CORNER=$$corner VIEW_DIR=$(partition_views) VIEW_DATABASE=$(partition_results)/6_final.odb \
+		$(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
 	done
 
 $(partition_results)/6_final.odb:
@@ -123,6 +124,8 @@ clean-partition:
 	rm -rf $(partition_work)
 
 -include flow/pdcch_blind_decoder/stages.mk
+include eco/eco.mk
+include flow/handoff.mk
 
 # small copies of the placed pictures for the records; PIL comes with the system's Python
 pictures: partition-picture partition-routed-picture top-picture
@@ -229,13 +232,38 @@ top-scan-test: $(top_results)/3_place.odb $(partition_results)/6_final.odb
 		$(top_results)/3_place.odb $(top_reports)/scan_chains.tsv \
 		$(partition_results)/6_final.odb $(partition_reports)/scan_chains.tsv
 
-# every level from a clean checkout to GDS, the sign-off command on each, and the project's own
-# checks that it does not make; a failure here is the next piece of work
-.PHONY: signoff
+# both revisions of every level from a clean checkout to GDS, the sign-off command on each,
+# the project's own checks that it does not make, and the hand-off views; every step runs and
+# any failure fails the target, and is the next piece of work
+.PHONY: signoff release own-checks
+own_checks := four-state scan-test-routed flat-timing clock-report vt-share checks-routed
+
+own-checks:
+	status=0; \
+	for check in $(own_checks); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+
 signoff: final views top-final
-	signoff run signoff/$(partition).toml -j $(NUM_CORES)
-	signoff run signoff/$(top).toml -j $(NUM_CORES)
-	$(MAKE) --no-print-directory four-state scan-test-routed flat-timing clock-report vt-share
+	status=0; \
+	signoff run signoff/$(partition).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(top).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+# the release bars on all four configurations, once make signoff has built them
+release:
+	status=0; \
+	for config in $(partition) $(top) $(partition)_b $(top)_b; do \
+		signoff run signoff/$$config.toml -j $(NUM_CORES) --release || status=1; \
+	done; \
+	exit $$status
 
 # the same shift through the routed databases of both levels
 .PHONY: scan-test-routed
@@ -245,3 +273,5 @@ scan-test-routed: $(top_results)/6_final.odb $(partition_results)/6_final.odb
 	$(scan_shift) $(scan_work)/$(top)_routed $(top)_scan_tb \
 		$(top_results)/6_final.odb $(top_reports)/scan_chains.tsv \
 		$(partition_results)/6_final.odb $(partition_reports)/scan_chains.tsv
+
+include tests/checks.mk

@@ -3,14 +3,20 @@
 set corner $::env(VIEW_CORNER)
 set name $::env(DESIGN_NAME)
 set cells [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES} $corner]
-foreach library [concat $::env($cells) $::env(ADDITIONAL_LIBS)] {
+set libraries [concat $::env($cells) $::env(ADDITIONAL_LIBS)]
+
+# a top reads its partitions by their views of the same corner
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    lappend libraries $::env(PARTITION_VIEWS)/polar_list_decoder_$corner.lib
+}
+foreach library $libraries {
     read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(VIEW_DATABASE)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # the model would count the driving cell of the clock port into every arc, so the
-# partition's constraints are read without set_driving_cell
+# constraints are read without set_driving_cell
 file mkdir $::env(VIEW_DIR)
 set source [open $::env(CONSTRAINTS_FILE)]
 set constraints [open $::env(VIEW_DIR)/${name}_views.sdc w]
