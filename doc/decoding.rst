@@ -129,6 +129,74 @@ parity bits 8 to 23 by one of the candidate's RNTIs gives the result, with the l
 RNTI index that matches. If none does, the result fails. A passing result carries the
 path's payload bits ``a_0`` to ``a_{A-1}``.
 
+Decode cycles
+-------------
+
+The decode-cycle field of the result header counts ``clk`` cycles from the cycle in which
+the decoder starts the candidate, which is not counted, to the cycle in which the header
+enters the port register of ``res_*``, which is counted. That is the cycle before
+``res_valid`` shows the header. The count saturates at 4095.
+
+The decoder starts a candidate two cycles after the handshake of its last beat. If it
+still holds the previous candidate then, it starts in the cycle after it releases that
+one. The count is the sum of the decode, the result step and any wait for the result
+port.
+
+The decoder walks the tree in the order of the section on list decoding. A pass of ``f``
+or ``g`` over a node of ``2^s`` LLRs takes ``c_s = ceil(2^(s-1) / 4)`` cycles. The walk
+starts with two cycles of reads, one more cycle comes before the root's ``g`` pass, and
+every information or CRC bit adds two cycles for the survivor loop right after the pass
+that decides it. With ``N`` = 64 each pass of the root is followed by two empty cycles.
+Leaf ``p`` is therefore decided by a pass chosen in cycle
+
+``l(p) = 2 + sum over s = 1 to n of c_s (2 floor(p / 2^s) + 1 + p_(s-1)) + 2 I(p) + h(p) + t(p)``
+
+counted from the start, where ``p_(s-1)`` is bit ``s - 1`` of ``p``, ``I(p)`` is the
+number of information and CRC positions below ``p``, ``h(p)`` is 1 for ``p >= N / 2``
+and 0 otherwise, and ``t(p)`` is 0 for ``N`` of 128 or more and, for ``N`` = 64, 2 below
+position 32 and 4 from it on. A pass is executed three cycles after it is chosen.
+
+.. list-table:: decode cycles without waits
+   :header-rows: 1
+
+   * - outcome
+     - decode ends at ``F``
+     - result step ``a``
+     - count ``F + 1 + a``
+   * - stopped early after the selection of bit ``p``
+     - ``l(p) + 7``
+     - 1
+     - ``l(p) + 9``
+   * - passing, winner at rank ``r``
+     - ``W + 2K + 10``
+     - ``5 + r + floor(d / 16) + (d mod 16)``
+     - ``W + 2K + 16 + r + floor(d / 16) + (d mod 16)``
+   * - failed after the last bit
+     - ``W + 2K + 10``
+     - ``1 + LIST_SIZE``
+     - ``W + 2K + 12 + LIST_SIZE``
+
+Here ``W = N (n + 4) / 4`` is the number of ``f`` and ``g`` cycles of the whole tree
+(1,664 for ``N`` = 512, 768, 352 and 160 for 256, 128 and 64), and ``d = 164 - K``. The
+decode of a tree that runs to its last bit takes one cycle more when position ``N - 1``
+is frozen, and four more with ``N`` = 64. The rank ``r`` counts every active path ahead of
+the winner in the final metric order, marked paths included, because the result step
+checks one path a cycle. It then copies the winner into slot 0 and moves its payload down
+by ``d`` bits, 16 a cycle and then one a cycle. A failed result checks every slot, so it
+is the only count that depends on ``LIST_SIZE``. For example, a candidate of ``N`` = 512,
+``K`` = 164 and ``E`` = 432 that passes in the first path takes 1,664 + 328 + 16 = 2,008
+cycles, and one that fails after the last bit takes 2,009.
+
+Two waits add to the count. The result step starts in cycle ``F + 1``, or in the cycle
+after the last beat of the previous result entered the port register if that is later.
+The header is ready ``a`` cycles after the result step starts and enters the port register
+in the first cycle from then on in which the register is empty or ``res_ready`` is high.
+The decoder releases the candidate in the cycle before the header is ready for a failed
+result, and ``1 + floor(d / 16) + (d mod 16)`` cycles earlier for a passing one, once the
+winner has been copied. The reference model gives the count without waits and ``a`` for
+every candidate of the decoder files. The partition testbench adds the waits from the
+handshakes that it sees and checks every header exactly.
+
 Cycle budget
 ------------
 

@@ -197,10 +197,28 @@ run records are named by their titles.
        which path matches and on ``LIST_SIZE`` (up to ``LIST_SIZE`` - 1 cycles), and the
        result header's count has no exact rule that a testbench could check.
      - minor
-     - Not fixed at RTL freeze. The testbenches check only the 2,400-cycle bound, which
-       every decode meets by more than 390 cycles. A result step of fixed length stays a
-       candidate change with this finding as its reason.
-     - run test=stream of the partition testbench (at most 2,400 cycles between results)
+     - The count is specified as built, with no RTL change, in the chapter on candidate
+       processing and decoding (section Decode cycles). It runs from the start of the
+       decode to the cycle in which the header enters the port register, and follows from
+       ``N``, ``K``, the information set, the early-stop leaf, the winner's rank and the
+       waits for the result port. The reference model gives it for every decoder vector.
+     - every result header of the partition testbench in runs test=decode, lists, stream,
+       slots and hold (in run test=hold some headers wait for the port and saturate);
+       ``STAT_DECODE_MAX`` in every search of the top testbench whose DCI output is always
+       ready, which includes one noise candidate in each decoder in run test=noise
+   * - 22
+     - The three-bit slot and holder indexes of ``survivor_control`` (``partial_group``) and
+       ``result_builder`` (``active``, ``marked``, ``parity``) address arrays of
+       ``LIST_SIZE`` = 5 entries, so the values 5 to 7 read past the end, where the
+       language leaves the result unknown. Found by the equivalence checker's warning on
+       the reference, which at list size 4 had exact two-bit indexes.
+     - minor
+     - Not fixed at freeze. The slot counter wraps at ``LIST_SIZE`` - 1 and holders are
+       written only with path numbers, so the reads past the end should lie in states that
+       are never reached, but no proof or assertion shows that yet. Both equivalence proofs
+       read those values as don't-care, as the sign-off command's does.
+     - none yet; the placed partition's equivalence proof (run record "Equivalence of the
+       placed partition and of ECO rounds") rests on it
 
 One review also noted that a list size other than 8 changes the macro count. The design
 keeps one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros, which

@@ -1,4 +1,6 @@
+from .decoder import LIST_SIZE
 from .polar import FROZEN
+from .polar import polar_code
 
 
 def payload_words(payload):
@@ -32,9 +34,35 @@ def candidate_beats(candidate, roles):
     return beats
 
 
+def leaf_cycle(code, position):
+    """Cycle, counted from the start, in which the slot that decides the leaf is chosen."""
+    cycles = 2
+    for stage in range(1, code.n + 1):
+        per_pass = -(-(1 << (stage - 1)) // 4)
+        cycles += per_pass * (2 * (position >> stage) + 1 + (position >> (stage - 1) & 1))
+    cycles += 2 * sum(1 for role in code.roles[:position] if role != FROZEN)
+    cycles += int(position >= code.N // 2)
+    if code.N == 64:
+        cycles += 2 + 2 * int(position >= 32)
+    return cycles
+
+
+def result_cycles(code, result, list_size=LIST_SIZE):
+    """Decode cycles of the result header when nothing waits, and the result step's share of them."""
+    if result.early_stop:
+        return leaf_cycle(code, result.stop_position) + 9, 1
+    finish = leaf_cycle(code, code.N - 1) + 9 - int(code.roles[-1] == FROZEN)
+    if not result.passed:
+        return finish + 2 + list_size, 1 + list_size
+    shift = 164 - code.K
+    assembly = 5 + result.winner_rank + shift // 16 + shift % 16
+    return finish + 1 + assembly, assembly
+
+
 def result_beats(candidate):
     result = candidate.result
-    header = candidate.tag | candidate.first_cce << 16 | candidate.A << 44
+    cycles, _ = result_cycles(polar_code(candidate.K, candidate.E, candidate.N), result)
+    header = candidate.tag | candidate.first_cce << 16 | candidate.A << 44 | min(cycles, 4095) << 52
     if not result.passed:
         return [header]
     header |= 1 << 24 | result.rnti_index << 25 | result.rnti << 28

@@ -15,6 +15,7 @@ from . import transmitter
 from .beats import candidate_beats
 from .beats import dci_words
 from .beats import result_beats
+from .beats import result_cycles
 from .decoder import ListDecoder
 from .polar import FROZEN
 from .polar import polar_code
@@ -31,6 +32,7 @@ FILE_WORDS = 16384
 TOP_MAGIC = 0x5043
 DECODER_MAGIC = 0x4443
 OTHER_RNTI = 0x7A51
+decode_max = {}
 
 
 @dataclass
@@ -157,6 +159,7 @@ def build_top(name, description, config, transmissions, es_n0_db, seed, ingest=N
     words.append(TERMINATOR)
     summary = f"{counted(len(found), 'decode')}, {full} to the last bit, {counted(len(passing), 'DCI')}"
     write_file(destination / f"{name}.hex", f"{description}; {summary}", words)
+    decode_max[name] = max(result_cycles(polar_code(c.K, c.E, c.N), c.result)[0] for c in found)
     return found, sent
 
 
@@ -337,6 +340,11 @@ def top_cases():
     config.search_spaces[1] = space((6, 6, 2, 2, 1), 0xFF, (40, 70), ue=True, scrambled=True)
     cases["noise_only"] = ("noise in every CCE, eight RNTIs per candidate", config, [], 12.0, 180)
 
+    config = Configuration(n_rb=48, symbols=1, first_symbol=1, coreset_id=2, slot=9, n_id=123, c_rnti=0x5151,
+                           rntis=(0x5151, 0xFFFF, 1, 2, 3, 4, 5, 6))
+    config.search_spaces[0] = space((0, 0, 1, 0, 0), 0xFF, (140, 0))
+    cases["noise_single"] = ("one noise candidate of N 512 whose list stops late, at leaf 456", config, [], 12.0, 536)
+
     # two sizes per space
     config = Configuration(n_rb=275, symbols=1, first_symbol=2, coreset_id=0, slot=77, n_id=600, c_rnti=0x4A4A,
                            rntis=rnti_set(0x4A4A, 0xFFFF))
@@ -389,6 +397,20 @@ def knee_case():
     sent += [Transmission(1, 1, rnti=0x2468, gain_db=1.0, expect=None) for _ in range(6)]
     return ("DCIs near the knee, most won by a path that held the second list slot", config, sent,
             0.0, 303)
+
+
+def knee_copies_case():
+    config = Configuration(n_rb=275, symbols=3, first_symbol=2, coreset_id=1, slot=29, n_id=31, c_rnti=0x2468,
+                           rntis=rnti_set(0x2468))
+    config.search_spaces[0] = space((0, 0, 8, 0, 0), 0x01, (40, 0))
+    config.search_spaces[1] = space((8, 8, 0, 0, 0), 0x01, (40, 0), ue=True)
+    config.search_spaces[2] = space((8, 8, 0, 0, 0), 0x01, (40, 0), ue=True)
+    sent = [Transmission(0, 4, rnti=0x2468, gain_db=-6.0, expect=None) for _ in range(8)]
+    for s in (1, 2):
+        sent += [Transmission(s, 2, rnti=0x2468, gain_db=-2.5, expect=None) for _ in range(4)]
+        sent += [Transmission(s, 1, rnti=0x2468, gain_db=1.0, expect=None) for _ in range(4)]
+    return ("24 DCIs near the knee at levels 1, 2 and 4 in three spaces",
+            config, sent, 0.0, 307)
 
 
 def punctured_case():
@@ -461,9 +483,11 @@ def write_decoder(name, description, found):
     receiver.decode_candidates(found)
     words = [DECODER_MAGIC << 48 | len(found)]
     for candidate in found:
-        header = candidate_beats(candidate, polar_code(candidate.K, candidate.E, candidate.N).roles)
+        code = polar_code(candidate.K, candidate.E, candidate.N)
+        header = candidate_beats(candidate, code.roles)
         result = result_beats(candidate)
-        words.append(len(header) << 16 | len(result))
+        _, assembly = result_cycles(code, candidate.result)
+        words.append(assembly << 32 | len(header) << 16 | len(result))
         words += header + result
     words.append(TERMINATOR)
     passed = sum(candidate.result.passed for candidate in found)
@@ -606,7 +630,14 @@ def main():
     build_top("knee_slots", description, config, sent, es_n0_db, seed, check=False)
     description, config, sent, es_n0_db, seed = punctured_case()
     build_top("punctured_n128", description, config, sent, es_n0_db, seed, check=False)
+    description, config, sent, es_n0_db, seed = knee_copies_case()
+    build_top("knee_copies", description, config, sent, es_n0_db, seed, check=False)
     decoder_cases()
+
+    # longest decode of each scenario, which STAT_DECODE_MAX gives when no result waits
+    lines = [GENERATED, "// scenario and its longest decode in cycles, as the result header counts them"]
+    lines += [f"{name} {cycles}" for name, cycles in decode_max.items()]
+    (destination / "decode_max.txt").write_text("\n".join(lines) + "\n")
     return 0
 
 

@@ -71,6 +71,7 @@ package pdcch_top_test_pkg;
     int          dci_total /*verilator public*/;
     logic [31:0] expected_candidates /*verilator public*/;
     logic [31:0] expected_dcis /*verilator public*/;
+    int          longest_decode[string];
 
     // what the block should show now
     int          starts_accepted /*verilator public*/;
@@ -92,6 +93,26 @@ package pdcch_top_test_pkg;
     bit opt_start_early /*verilator public*/;
     bit opt_disturb /*verilator public*/;
     bit stop_requested /*verilator public*/;
+
+    // longest decode of each scenario, as STAT_DECODE_MAX gives it when no result waits
+    function void load_longest_decodes();
+      int    file;
+      string line;
+      string name;
+      int    cycles;
+
+      file = $fopen("tests/cases/decode_max.txt", "r");
+      if (file == 0) begin
+        error("tests/cases/decode_max.txt is missing");
+        return;
+      end
+      while ($fgets(line, file) != 0) begin
+        if (line.len() > 1 && line.substr(0, 1) != "//" && $sscanf(line, "%s %d", name, cycles) == 2) begin
+          longest_decode[name] = cycles;
+        end
+      end
+      $fclose(file);
+    endfunction
 
     task load_scenario(string name);
       int index;
@@ -396,9 +417,14 @@ package pdcch_top_test_pkg;
       end
       read_register(ADDRESS_STAT_DECODE_MAX, value);
       last_decode_max = value;
-      // decode cycles run to the first offer of the result, so a held dci output lengthens them
-      if (value == 0 || value > 4095 || (receiver.ready_percent == 100 && value > 2400)) begin
-        error($sformatf("%s %s: STAT_DECODE_MAX %0d", scenario, what, value));
+
+      // a result waits for the decoder's port only while the dci output holds the result queue
+      if (!longest_decode.exists(scenario)) begin
+        error($sformatf("%s %s: no longest decode for the scenario", scenario, what));
+      end else if (receiver.ready_percent == 100 ? value != longest_decode[scenario]
+                   : (value < longest_decode[scenario] || value > 4095)) begin
+        error($sformatf("%s %s: STAT_DECODE_MAX %0d, longest decode %0d, dci ready %0d%%", scenario, what, value,
+                        longest_decode[scenario], receiver.ready_percent));
       end
       if (stop_requested) begin
         return;
@@ -833,6 +859,14 @@ package pdcch_top_test_pkg;
       // lists of four loaded behind lists of eight in each decoder
       run_scenario("rnti_halves", 1);
       check_first_decoders('{16'h0010, 16'h0011, 16'h0012, 16'h0013}, "first four candidates");
+    endtask
+
+    // one noise search in each decoder, whose stop leaf depends on the partial sums of every path
+    task test_noise();
+      run_list('{"noise_only", "other_handsets", "low_snr"}, 1);
+      for (int round = 0; round < 4; round++) begin
+        run_scenario("noise_single", 0);
+      end
     endtask
 
     task test_workload();
@@ -1597,6 +1631,7 @@ package pdcch_top_test_pkg;
     endtask
 
     task run(string test_name);
+      load_longest_decodes();
       axi.start();
       receiver.start();
       fork
@@ -1611,9 +1646,10 @@ package pdcch_top_test_pkg;
                                     "geometry_rb275_s3_f3"}, 0);
         "vectors": run_list('{"interleave_b2_r2", "interleave_b3_r3", "interleave_b6_r3", "interleave_b6_r6",
                               "two_sizes", "search_spaces", "ingest_drop"}, 1);
-        "slots": run_list('{"knee_slots", "punctured_n128", "hash_slot7", "hash_slot42", "search_spaces"}, 0);
+        "slots": run_list('{"knee_slots", "knee_copies", "punctured_n128", "hash_slot7", "hash_slot42",
+                            "search_spaces"}, 0);
         "rnti_list": test_rnti_list();
-        "noise": run_list('{"noise_only", "other_handsets", "low_snr"}, 1);
+        "noise": test_noise();
         "opener": test_opener();
         "pressure": test_pressure();
         "workload": test_workload();

@@ -79,6 +79,7 @@ module polar_list_decoder_tb;
   int          candidate_first[$];
   int          candidate_count[$];
   int          candidate_length[$];
+  int          candidate_assembly[$];
   message_t    expected_result[$];
 
   task automatic load_file(string name);
@@ -101,6 +102,7 @@ module polar_list_decoder_tb;
     for (int c = 0; c < total; c++) begin
       beats = int'(words[index][31:16]);
       results = int'(words[index][15:0]);
+      candidate_assembly.push_back(int'(words[index][47:32]));
       index++;
       candidate_first.push_back(candidate_beats.size());
       candidate_count.push_back(beats);
@@ -195,6 +197,9 @@ module polar_list_decoder_tb;
   longint   previous_offer_edge;
   int       decode_max;
   int       decode_max_512;
+  int       waited_headers;
+  longint   longest_wait;
+  int       saturated_headers;
   int       interval_max;
   bit       check_interval;
   bit       check_budget;
@@ -203,6 +208,16 @@ module polar_list_decoder_tb;
   int       offered_headers;
   int       hold_pattern[$];
   longint   hold_until;
+
+  // cycles in which the result port register could load, and the result before the current one
+  longint   latest_load_edge;
+  longint   previous_load_edge;
+  longint   load_before_offer;
+  logic     previous_valid;
+  logic     previous_ready;
+  longint   result_end_edge;
+  longint   previous_end_edge;
+  longint   release_edge;
 
   initial begin
     res_ready_percent = 100;
@@ -215,6 +230,9 @@ module polar_list_decoder_tb;
     previous_offer_edge = -1;
     decode_max = 0;
     decode_max_512 = 0;
+    waited_headers = 0;
+    longest_wait = 0;
+    saturated_headers = 0;
     interval_max = 0;
     check_interval = 0;
     check_budget = 1;
@@ -223,6 +241,14 @@ module polar_list_decoder_tb;
     offered_headers = 0;
     hold_until = 0;
     res_ready = 0;
+    latest_load_edge = -1;
+    previous_load_edge = -1;
+    load_before_offer = -1;
+    previous_valid = 0;
+    previous_ready = 0;
+    result_end_edge = -1;
+    previous_end_edge = -1;
+    release_edge = -1;
   end
 
   always @(posedge clk) begin
@@ -261,19 +287,42 @@ module polar_list_decoder_tb;
       taken_beats = 0;
       quiet_cycles = 0;
       ready_low_cycles = 0;
+      latest_load_edge = -1;
+      previous_load_edge = -1;
+      previous_valid = 0;
+      previous_ready = 0;
+      result_end_edge = -1;
+      previous_end_edge = -1;
+      release_edge = -1;
     end else if (edges > 0) begin
       if (waiting && (!res_valid || {res_last, res_data} != held)) begin
         error("res_valid dropped or its beat changed before acceptance");
       end
       waiting = res_valid && !res_ready;
       held = {res_last, res_data};
+
+      // a beat shown now was loaded in the cycle before, when the port register was empty or taken
       if (res_valid && partial.count == 0 && !offered) begin
         offered = 1;
         offer_edge = edges;
+        if (latest_load_edge != edges - 1) begin
+          error("result header shown without a load of the port register");
+        end
+        load_before_offer = previous_load_edge;
+        previous_end_edge = result_end_edge;
         if (hold_pattern.size() > 0) begin
           hold_until = edges + longint'(hold_pattern[offered_headers % hold_pattern.size()]);
         end
         offered_headers++;
+      end
+      if (res_valid && res_last && (!previous_valid || previous_ready)) begin
+        result_end_edge = edges;
+      end
+      previous_valid = res_valid;
+      previous_ready = res_ready;
+      if (!res_valid || res_ready) begin
+        previous_load_edge = latest_load_edge;
+        latest_load_edge = edges;
       end
       if (res_valid && res_ready) begin
         if (partial.count == 4) begin
@@ -318,6 +367,13 @@ module polar_list_decoder_tb;
     logic [63:0] header;
     int          cycles;
     int          candidate;
+    int          predicted;
+    int          assembly;
+    longint      start_edge;
+    longint      step_edge;
+    longint      header_edge;
+    longint      expected_cycles;
+    int          shift;
 
     candidate = next_result;
     if (candidate >= expected_result.size()) begin
@@ -327,7 +383,7 @@ module polar_list_decoder_tb;
     expected = expected_result[candidate];
     header = got.beat[0];
     cycles = int'(header[63:52]);
-    header[63:52] = 0;
+    header[63:52] = expected.beat[0][63:52];
     if (header != expected.beat[0] || got.count != expected.count) begin
       error($sformatf("candidate %0d: result header 0x%016h (%0d beats), expected 0x%016h (%0d beats)", candidate,
                       got.beat[0], got.count, expected.beat[0], expected.count));
@@ -340,10 +396,44 @@ module polar_list_decoder_tb;
       end
     end
 
-    // decode cycles, against the ports
-    if (!last_beat_edge.exists(candidate) || longint'(cycles) > offer_edge - last_beat_edge[candidate]) begin
-      error($sformatf("candidate %0d: %0d decode cycles, but its last beat came %0d cycles before the header",
-                      candidate, cycles, offer_edge - (last_beat_edge.exists(candidate) ? last_beat_edge[candidate] : 0)));
+    // decode cycles: the decode starts two cycles after its last beat or in the cycle after the result
+    // step released the candidate before it, the result step starts once the previous result has left,
+    // and the header is loaded in the first cycle from then on in which the port register can take it
+    if (!last_beat_edge.exists(candidate)) begin
+      error($sformatf("candidate %0d: result without its last beat", candidate));
+    end else begin
+      start_edge = last_beat_edge[candidate] + 2;
+      if (release_edge + 1 > start_edge) begin
+        start_edge = release_edge + 1;
+      end
+      predicted = int'(expected.beat[0][63:52]);
+      assembly = candidate_assembly[candidate];
+      step_edge = start_edge + longint'(predicted - assembly);
+      if (previous_end_edge > step_edge) begin
+        step_edge = previous_end_edge;
+      end
+      header_edge = step_edge + longint'(assembly);
+      if (offer_edge - 1 < header_edge || load_before_offer >= header_edge) begin
+        error($sformatf("candidate %0d: header loaded at %0d, but it is ready at %0d and the port could load at %0d",
+                        candidate, offer_edge - 1, header_edge, load_before_offer));
+      end
+      expected_cycles = offer_edge - 1 - start_edge;
+      if (expected_cycles > longint'(predicted)) begin
+        waited_headers++;
+        if (expected_cycles - longint'(predicted) > longest_wait) begin
+          longest_wait = expected_cycles - longint'(predicted);
+        end
+      end
+      if (expected_cycles > 4095) begin
+        expected_cycles = 4095;
+        saturated_headers++;
+      end
+      if (longint'(cycles) != expected_cycles) begin
+        error($sformatf("candidate %0d: %0d decode cycles, expected %0d (%0d without waits)", candidate, cycles,
+                        expected_cycles, predicted));
+      end
+      shift = 164 - (int'(expected.beat[0][51:44]) + 24);
+      release_edge = expected.beat[0][24] ? header_edge - longint'(2 + shift / 16 + shift % 16) : header_edge - 1;
     end
     // a result held back by res_ready counts its wait, which the long holds take past the budget
     if (cycles == 0 || (check_budget && candidate_length[candidate] == 512 && cycles > 2400)) begin
@@ -434,7 +524,7 @@ module polar_list_decoder_tb;
     scan_en = 0;
     scan_in = '0;
     case (test_name)
-      "decode": files = '{"n128", "n256", "n512", "early_stop"};
+      "decode": files = '{"n64", "n128", "n256", "n512", "early_stop"};
       "lists": files = '{"list_order", "ties", "rnti_lists", "noise"};
       "stream": files = '{"n512", "noise"};
       "slots": files = '{"slots"};
@@ -457,7 +547,7 @@ module polar_list_decoder_tb;
       // holds longer than a decode, for decodes that finish behind a waiting result
       cand_gap_percent = 30;
       res_ready_percent = 50;
-      hold_pattern = '{3000, 0, 800, 2600, 0};
+      hold_pattern = '{3000, 0, 800, 2600, 0, 6000, 0};
       check_budget = 0;
       result_timeout = 7000;
       send_candidates();
@@ -469,6 +559,8 @@ module polar_list_decoder_tb;
     wait_for_results(longint'(result_timeout) * longint'(candidate_first.size()) + 10000);
     $display("results %0d, cut by the reset %0d, largest interval %0d", next_result, cut_results, interval_max);
     $display("decode cycles: largest %0d, largest of a 512-bit candidate %0d", decode_max, decode_max_512);
+    $display("headers that waited %0d, longest wait %0d cycles, saturated %0d", waited_headers, longest_wait,
+             saturated_headers);
     if (decode_max_512 > 0) begin
       $display("FIGURE decode_cycles %0d", decode_max_512);
     end
