@@ -2,45 +2,110 @@ Integration
 ===========
 
 ``pdcch_blind_decoder`` is delivered as an L-shaped hard block, a 372.6 um square with
-its northeast 186.3 x 186.3 um notched out. It takes LLRs from the PDCCH demapper on its
-west edge, and talks to the L1 control processor through the DCI stream and the
-AXI4-Lite slave on its south edge. Two revisions are delivered, the first stepping at
-770 MHz and the B-stepping at 800 MHz, with the same outline, pins and power grid.
+its northeast 186.3 x 186.3 um notched out for the LDPC decoder's input buffers. It takes
+LLRs from the PDCCH demapper on its west edge, and talks to the L1 control processor
+through the DCI stream and the AXI4-Lite slave on its south edge. Inside it, four copies
+``u_decoder0`` to ``u_decoder3`` of the hardened partition ``polar_list_decoder``
+(86.778 x 129.33 um) stand in the two arms of the L. Coordinates below are in um from the
+block's southwest corner.
 
-Clocks
-------
+Revisions
+---------
+
+Two revisions are delivered. They share the RTL, the function, the outline, the pins, the
+macros and the power grid, and differ in their clock periods and in the cells that the
+timing ECO adds, resizes, swaps or moves.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - first stepping
+   * - item
+     - base (first stepping)
      - B-stepping
-     - scan shift
-   * - ``clk``
-     - 1.299 ns
-     - 1.250 ns
-     - 10 ns
-   * - ``axi_clk``
+   * - ``clk`` period
+     - 1.299 ns (770 MHz)
+     - 1.250 ns (800 MHz)
+   * - ``axi_clk`` period
      - 2.598 ns
      - 2.500 ns
+   * - scan shift, both clocks
      - 10 ns
+     - 10 ns
+   * - port budgets
+     - shares of the periods above (see `Port budgets`_)
+     - the same shares of the periods above
+   * - SLVT share of cells
+     - at most 25%
+     - at most 35%
+   * - layout
+     - built from the frozen RTL by ``make signoff``
+     - the base routed databases of both levels after timing-ECO rounds
+   * - GDS
+     - first set, both levels
+     - second set, both levels
 
-``axi_clk`` must be ``clk`` divided by two in the SoC's clock controller, with its rising
-edges on rising edges of ``clk``. The block times the paths between the two clocks as
-single-cycle paths of ``clk`` and has no synchronizers, so the two clocks must not come
-from different sources. The skew between the ``clk`` and ``axi_clk`` ports must stay
-within 20 ps, either way, at every corner. In scan shift the tester drives both clocks.
+The B-stepping is made from the signed-off routed databases of both levels of the base by
+timing-ECO rounds of sizing, Vt swaps and buffering at 1.250 ns. A round may add, resize,
+Vt-swap or move cells, and at most 6% of each level's cells, counted against the base
+database, may be touched over all rounds. It changes no logic, so registers, scan chains and the netlist's function stay as
+frozen, and each round is proved equivalent to the frozen netlist. The floorplan, pins,
+macros and power grid stay as they are, so the LEF abstract and the supply pins of the
+B-stepping are those of the base. Uncertainty, derates, corners and the port shares are
+unchanged. Each round's WNS and its count of touched cells are handed over with the ECO
+scripts and the second GDS set.
+
+The base revision of both levels is routed to GDS, and the whole sign-off run of each level
+gives SIGNOFF PASS. Flat timing across the hierarchy, the clock report and the SLVT share
+of the base pass as well (run records "Clock tree, routing and sign-off of the partition"
+and "Clock tree, routing and sign-off of the top"). No B-stepping database exists yet, so
+the block, which is delivered in two revisions, is not signed off, and this chapter gives
+no B-stepping figure.
+
+Clocks
+------
+
+``axi_clk`` must be ``clk`` divided by two in the SoC's clock controller, with each of its
+rising edges on a rising edge of ``clk``. The block times every path between the two
+clocks as a single-cycle path of ``clk`` and has no synchronizers, so the two clocks must
+not come from different sources. The skew between the ``clk`` and ``axi_clk`` ports must
+stay within 20 ps either way, at every corner and in both revisions. Timing applies this
+limit as a source latency of -20 ps early and +20 ps late on ``axi_clk``. In scan shift
+the tester drives both clocks at 10 ns with the same rising edges.
+
+Every port delay is counted from the mean arrival of the port's clock at the block's
+registers, not from the clock pin. The parent must therefore time the ports against the
+clock as it arrives inside the block. The base layout has these insertion delays, measured
+by the project's clock report on the extracted layout (run record "Clock tree, routing and
+sign-off of the top"):
+
+.. list-table:: mean clock arrival after the clock pin, base
+   :header-rows: 1
+
+   * - registers
+     - SS (ps)
+     - FF (ps)
+   * - top, ``clk``
+     - 353.6
+     - 210.9
+   * - top, ``axi_clk``
+     - 358.1
+     - 212.7
+   * - ``u_decoder0`` to ``u_decoder3``
+     - 393.1 to 401.0
+     - 238.4 to 252.0
+
+The two trees are balanced against each other inside the block, and the registers that
+cross between ``clk`` and ``axi_clk`` are clocked at most 15.0 ps apart.
 
 Resets
 ------
 
 Both resets are active low and synchronous to their own clock, so the clocks must run
 while a reset is asserted. ``rst_n`` must be held low for at least 8 ``clk`` cycles and
-``axi_rst_n`` for at least 4 ``axi_clk`` cycles. At power-up both are asserted with both
-clocks running, and they can be released in either order. No initialization is needed
-after release, and an AXI4-Lite access or an LLR beat may come in the first cycle after a
-reset ends.
+``axi_rst_n`` for at least 4 ``axi_clk`` cycles, in both revisions. At power-up both are
+asserted with both clocks running, and they can be released in either order. No
+initialization is needed after release, and an AXI4-Lite access or an LLR beat may come in
+the first cycle after a reset ends.
 
 Either reset can also be asserted alone at any time.
 
@@ -48,22 +113,250 @@ Either reset can also be asserted alone at any time.
   demapper must send a new opener and the CORESET, and software must start the search
   again. A DCI that was being sent may be cut off without ``dci_last``.
 * After ``axi_rst_n`` alone, the configuration registers hold their reset values and must
-  be written again. A search that was running finishes and its DCIs are sent.
+  be written again before the next opener. A search that was running finishes and its DCIs
+  are sent.
 
 The full rules are in the Interface chapter, section Clocks and resets.
 
-LLR ingest
-----------
+Pins
+----
 
-The demapper sends 64-bit beats on ``llr_valid``, ``llr_ready`` and ``llr_data``. A beat
-holds ten 6-bit LLRs in bits 59 to 0 and a symbol code in bits 63 to 60. Each CORESET
-begins with an opener, a beat with symbol code 15, at which the block copies
-``CORESET_GEOMETRY``. The demapper then sends the symbols of the slot from symbol 0 on,
-each starting with a new beat and its last beat padded. The block drops the symbols of
-the LTE control region itself, so the demapper does not have to. Once the last expected
-beat has arrived, ``llr_ready`` stays low until the search of that CORESET ends, and the
-next CORESET waits. The beat layout and the order of the LLRs within a symbol are given
-in the Interface chapter, section LLR ingest.
+Signal pins stand on two edges only. No pin is on the north or east edge, or on the notch
+edges, and the block has nothing in the notch. Each pin is 0.024 um wide and 0.084 um deep
+from the die edge. The positions below are pin centres along the edge, from the placed and
+routed DEF of the base top, and the B-stepping keeps them.
+
+.. list-table:: west edge, M4, 66 pins, from south to north at a pitch of 2.16 to 2.21 um
+   :header-rows: 1
+
+   * - ports
+     - y (um)
+   * - ``llr_valid``
+     - 21.996
+   * - ``llr_ready``
+     - 24.156
+   * - ``llr_data[0]`` to ``llr_data[63]``
+     - 26.316 to 163.020
+
+.. list-table:: south edge, M5, 218 pins, from west to east at a pitch of 0.72 to 0.77 um
+   :header-rows: 1
+
+   * - ports
+     - x (um)
+   * - ``scan_en``
+     - 12.012
+   * - ``scan_in[0]`` to ``scan_in[19]``
+     - 12.732 to 26.844
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[0]`` to ``[11]``
+     - 27.564 to 37.212
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[0]`` to ``[31]``,
+       ``s_axi_wstrb[0]`` to ``[3]``
+     - 37.980 to 65.436
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[0]`` to ``[1]``
+     - 66.156 to 68.364
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[0]`` to ``[11]``
+     - 69.132 to 78.780
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[0]`` to ``[31]``,
+       ``s_axi_rresp[0]`` to ``[1]``
+     - 79.500 to 105.468
+   * - ``axi_clk``, ``axi_rst_n``, ``clk``, ``rst_n``
+     - 106.236, 106.956, 107.724, 108.444
+   * - ``dci_valid``, ``dci_ready``, ``dci_last``
+     - 109.212, 109.932, 110.700
+   * - ``dci_data[0]`` to ``dci_data[63]``
+     - 111.420 to 158.172
+   * - ``scan_out[0]`` to ``scan_out[19]``
+     - 158.892 to 173.004
+
+Within each row the ports follow in the order given, and the bits of a bus in increasing
+index.
+
+Port budgets
+------------
+
+The budget of a port is the share of its own clock's period that the parent may use
+outside the block. The input delays have a minimum of 0, so the parent must hold an input
+until the clock reaches the block's registers (see `Clocks`_). The budgets assume a
+``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - share
+     - base
+     - B-stepping
+     - scan shift
+   * - ``llr_valid``, ``llr_data`` in, ``llr_ready`` out
+     - ``clk``
+     - 40%
+     - 519.6 ps
+     - 500.0 ps
+     - 4.0 ns
+   * - ``dci_ready`` in, ``dci_valid``, ``dci_data``, ``dci_last`` out
+     - ``clk``
+     - 50%
+     - 649.5 ps
+     - 625.0 ps
+     - 5.0 ns
+   * - ``s_axi_*`` in and out
+     - ``axi_clk``
+     - 45%
+     - 1,169.1 ps
+     - 1,125.0 ps
+     - 4.5 ns
+   * - ``rst_n``
+     - ``clk``
+     - 40%
+     - 519.6 ps
+     - 500.0 ps
+     - 4.0 ns
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 40%
+     - 1,039.2 ps
+     - 1,000.0 ps
+     - 4.0 ns
+   * - ``scan_en``, ``scan_in`` and ``scan_out`` except chain 16
+     - ``clk``
+     - 40%
+     - 519.6 ps
+     - 500.0 ps
+     - 4.0 ns
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``axi_clk``
+     - 40%
+     - 1,039.2 ps
+     - 1,000.0 ps
+     - 4.0 ns
+
+``scan_en`` reaches both domains, and it is budgeted against ``clk`` because every
+``axi_clk`` edge is a ``clk`` edge. The scan ports matter only in scan shift, and
+``scan_en`` must be 0 in functional mode.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins are the M7
+straps of its grid, 0.544 um wide, running north to south at a pitch of 3.6 um for each
+net, with ``VDD`` and ``VSS`` 0.8 um apart.
+
+.. list-table:: supply pins
+   :header-rows: 1
+
+   * - net
+     - straps
+     - x of the strap centres (um)
+     - y (um)
+   * - ``VDD``
+     - 102
+     - 4.424 + 3.6 k
+     - 1.071 to 371.529 west of the notch, 1.071 to 186.228 below it
+   * - ``VSS``
+     - 103
+     - 3.080 + 3.6 k
+     - 1.071 to 371.529 west of the notch, 1.071 to 186.228 below it
+
+The parent feeds the block where its M8 straps cross these straps. The block's grid
+assumes M8 straps every 43.2 um for each net, ``VDD`` at y = 10.8 + 43.2 k and ``VSS`` at
+y = 32.4 + 43.2 k. Every crossing with a strap of the same net is a feed point, which
+gives 714 for ``VDD`` and 616 for ``VSS``. ``make top-feeds`` lists them from the placed
+DEF, and the top's sign-off configuration holds the list as its power sources. The block
+uses M1 to M7 inside the L, so the parent can cross it on M8 and above.
+
+The block's static IR drop is at most 3% of each rail, counted from these feed points, and
+the parent's drop to its M8 straps is outside it. The drops of the two levels add, so the
+limit is shared between them.
+
+.. list-table:: static IR drop, base
+   :header-rows: 1
+
+   * - level
+     - share of the 3%
+     - measured
+     - run record
+   * - top, feed points to the partitions' M6 pins and the top's own cells
+     - 1.5%
+     - 1.12% on ``VDD``, 1.13% on ``VSS``
+     - "Clock tree, routing and sign-off of the top"
+   * - partition, its M6 pins (24 ``VDD`` and 24 ``VSS`` straps, 0.288 um at a pitch of
+       5.4 um) to its cells
+     - 1.5%
+     - 1.10%
+     - "Clock tree, routing and sign-off of the partition"
+
+A partition cell therefore sees about 2.2% of drop from the feed points. The top's figure
+counts each partition with the 32.9 mW of the partition's own sign-off run. The block draws
+168.8 mW in the sustained workload, of which 131.5 mW are the four partitions. The SRAMs
+are budgeted at 2.0 mW for each of the 8 banks, 0.6 mW for each of the 20 path memories
+and 0.9 mW for each of the 4 channel buffers, 31.6 mW in all. The grid does not change in
+the B-stepping.
+
+Scan
+----
+
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, shifted with
+``scan_en`` at 1 and both clocks at 10 ns. Chain ``c`` runs from ``scan_in[c]`` through its
+flip-flops to ``scan_out[c]``. No chain mixes clocks. The scan flip-flops pass their
+inverted output along the chain, so a chain of odd length inverts its data.
+
+.. list-table:: chains, from the scan chain reports of the base layouts
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length
+     - inverts
+     - first and last flip-flop
+   * - 0, 4, 8, 12 (chain 0 of ``u_decoder0`` to ``u_decoder3``)
+     - ``clk``
+     - 1,257
+     - yes
+     - ``beat_data[32]`` to ``u_sorter.metric[22]``
+   * - 1, 5, 9, 13 (chain 1 of each copy)
+     - ``clk``
+     - 1,257
+     - yes
+     - ``u_survivor.decided_bits[257]`` to ``beat_data[38]``
+   * - 2, 6, 10, 14 (chain 2 of each copy)
+     - ``clk``
+     - 1,257
+     - yes
+     - ``u_survivor.decided_bits[691]`` to ``res_data_q[24]``
+   * - 3, 7, 11, 15 (chain 3 of each copy)
+     - ``clk``
+     - 1,258
+     - no
+     - ``res_data_q[35]`` to ``u_survivor.decided_bits[591]``
+   * - 16
+     - ``axi_clk``
+     - 473
+     - yes
+     - ``u_registers.write_data[24]`` to
+       ``u_registers.g_search_space[0].u_ss_config.value[15]``
+   * - 17
+     - ``clk``
+     - 1,466
+     - no
+     - ``u_ingest.write_data[5]`` to ``u_buffer.g_bank[7].read_data[9]``
+   * - 18
+     - ``clk``
+     - 1,467
+     - yes
+     - ``u_buffer.g_bank[7].read_data[17]`` to ``u_search_control.search_cycles[28]``
+   * - 19
+     - ``clk``
+     - 1,467
+     - yes
+     - ``u_search_control.search_cycles[13]`` to ``u_result_slice3.main_data[35]``
+
+The 20 chains hold 24,989 flip-flops, 5,029 in each partition copy and 4,873 of the top.
+Within a level each chain is stitched by location in columns of alternating direction, and
+the ports of a partition chain pass through the top by buffers alone. The scan shift
+simulation of the routed netlists (``make scan-test-routed``) shifted 128 bits through
+each chain and found these lengths and inversions. The B-stepping keeps the chains as they
+are.
 
 Running a search
 ----------------
@@ -72,67 +365,87 @@ Running a search
    ``SCRAMBLING``, ``C_RNTI``, ``RNTI_PAIR0`` to ``RNTI_PAIR3``, and ``SS_CONFIG`` and
    ``SS_SIZES`` of each search space in use. ``CORESET_GEOMETRY`` must be written before
    the opener, because it is copied there.
-#. Let the demapper send the opener and the CORESET.
+#. Let the demapper send the opener (a beat with symbol code 15) and the symbols of the
+   slot from symbol 0 on, each starting with a new beat. The block drops the symbols of
+   the LTE control region itself. Once the last expected beat has arrived, ``llr_ready``
+   stays low until the search of that CORESET ends.
 #. Write 1 to ``START`` in ``CONTROL``. The write may come before the CORESET's last
    beat. A response of SLVERR means that a search is running or the ``clk`` domain is in
    reset, and the write had no effect.
-#. Poll ``STATUS`` until ``DONE`` is 1. ``DONE`` is cleared by the accepted ``START``
-   and set when the search ends. DCIs arrive on ``dci_*`` during the search, and some may
-   still be waiting on ``dci_ready`` when ``DONE`` is set.
+#. Poll ``STATUS`` until ``DONE`` is 1. DCIs arrive on ``dci_*`` during the search, and
+   some may still be waiting on ``dci_ready`` when ``DONE`` is set.
 #. Read ``STAT_CANDIDATES``, ``STAT_DCIS``, ``STAT_SEARCH_CYCLES`` and
    ``STAT_DECODE_MAX``.
 
 Configuration written during a search applies to the next search, so the next slot's
-registers can be written while a search runs. The four decoders sustain one candidate
-decode every 600 ``clk`` cycles.
+registers can be written while a search runs. The beat layout, the register map and the
+outcome of every request that meets another are given in the Interface chapter. The four
+decoders sustain one candidate decode every 600 ``clk`` cycles.
 
-Power
------
+Hand-off views
+--------------
 
-The block has one supply and one ground. Its supply pins are M7 straps over the whole L,
-0.544 um wide at a pitch of 3.6 um for each net, with VDD and VSS 0.8 um apart. The
-parent feeds them where its M8 straps cross them. The block's grid assumes M8 straps
-every 43.2 um for each net, with VDD and VSS 21.6 um apart (VDD at y = 10.8 + 43.2 k and
-VSS at y = 32.4 + 43.2 k from the block's south edge). Fed there, the block's static drop
-is 1.12% on VDD and 1.13% on VSS at the top, with each partition's own drop of 1.10% on
-top of it inside the partition. The grid does not change between the two revisions.
+``make signoff`` builds both levels from a clean checkout. The partition is built first,
+and the top is built against the partition's views and merges the partition's GDS into its
+own. Both levels use one extraction rule set, because ASAP7 has one, so one SPEF serves the
+slow and the fast corner.
 
-The block's static IR drop is at most 3% of each rail, counted from its M7 pins, and the
-parent's drop to those pins is outside it. The block uses M1 to M7 inside the L, so the
-parent can cross it on M8 and above. The SRAMs are budgeted at 2.0 mW for each of the 8
-banks, 0.6 mW for each of the 20 path memories and 0.9 mW for each of the 4 channel
-buffers, 31.6 mW in all. These budgets rest on typical-only SRAM views and are estimates.
-
-Pins and outline
-----------------
-
-.. list-table::
+.. list-table:: views of the base revision
    :header-rows: 1
 
-   * - edge
-     - span (um, origin at the southwest corner)
-     - ports
-   * - west
-     - y 20 to 165
-     - ``llr_valid``, ``llr_ready``, ``llr_data[63:0]``
-   * - south
-     - x 10 to 175
-     - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``, ``dci_*``, ``s_axi_*``,
-       ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - view
+     - partition
+     - top
+   * - GDS
+     - ``make final``, written by the router's final stage with the fake memories left
+       empty
+     - ``make top-final``, with the partition's GDS merged in and the fake memories left
+       empty
+   * - DEF and netlist
+     - ``make final``, the routed database's DEF and netlist, chains stitched
+     - ``make top-final``, the same, with the copies as instances
+   * - LEF
+     - ``make views``, an abstract of the routed database with its occupied layers
+       blocked, pins on M5 and supply pins on M6
+     - not made
+   * - Liberty
+     - ``make views``, one file for each of the slow, fast and typical corners, each
+       written in a session that loads that corner alone, from parasitics extracted from
+       the routed database and constraints read without ``set_driving_cell``
+     - not made
+   * - SPEF
+     - left among the results of the flow's final stage, not copied out
+     - ``make top-final``, from the flow's final extraction
+   * - SDC
+     - a copy of the partition's constraints without ``set_driving_cell``, written beside
+       the Liberty files
+     - not made
 
-No pin is on the notch edges or on the other edges of the L. The notch belongs to the
-input buffers of the LDPC decoder, and the block has nothing in it.
+A Liberty view is written one corner a session because with several corners loaded every
+view took the slow corner's clock-to-output, which hides hold misses at the parent.
+``set_driving_cell`` is left out because the timing model would count the driver of the
+clock port into every arc.
 
-Port budgets outside the block are 40% of the ``clk`` period on the LLR ingest inputs,
-50% on the DCI output, 45% of the ``axi_clk`` period on the AXI4-Lite ports and 40% of
-their clock's period on the resets. In scan shift every port has 40% of 10 ns.
+The committed constraints of both levels take the mean clock arrival from a procedure that
+the sign-off command installs, and their mode from the environment, so they do not stand
+alone. The SDC that the flow's final stage writes from its database holds the flow's own
+mode, with ``scan_en`` free. Until the make targets write them, these views are missing
+from the hand-off: the top's LEF and Liberty views, the partition's SPEF, and an SDC of
+each level for ``func`` and for ``scan_shift`` written from the final database. The
+B-stepping's views do not exist yet. They are to be written in the same way from the
+databases that the ECO rounds leave, and the LEF abstract stays that of the base.
 
-Scan
-----
+Estimates
+---------
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, shifted with
-``scan_en`` at 1 and both clocks at 10 ns. Chain ``4 d + c`` is chain ``c`` of
-``u_decoder{d}``, chain 16 holds the ``axi_clk`` registers and chains 17 to 19 the top's
-``clk`` registers, so no chain mixes clocks. The scan flip-flops have an inverting
-output, and the scan chain report of the layout gives the length and the inversion of
-each chain. ``scan_en`` must be 0 in functional mode.
+The 32 macros (8 ``fakeram_256x64``, 20 ``fakeregfile_64x64`` and 4
+``fakeregfile_128x64``) have typical-only timing views and no GDS. Timing derates them by
+10% at every corner, and DRC and LVS treat them as black boxes. Every figure that rests on
+them is an estimate:
+
+* the setup and hold slack of both levels and of the flat timing, because paths into and
+  out of the macros are timed with their typical views
+* the power of both levels (168.8 mW and 32.9 mW), which uses the macros' power budgets
+* the static IR drop of both levels, which rests on that power
+
+The pin positions, chain lengths and feed points do not depend on the macros' views.

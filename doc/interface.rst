@@ -51,8 +51,10 @@ A reset of the ``clk`` domain alone has these effects.
 * ``BUSY`` and ``CORESET_READY`` read 0 while the ``clk`` domain is in reset and then
   follow their definitions. The ``STAT_*`` registers read 0 from the reset until the next
   search ends.
-* A ``START`` that was accepted fewer than three ``clk`` cycles before the domain enters
-  reset can be lost, as a running search is, and ``BUSY`` then reads 0 after the reset.
+* A ``START`` whose search has not ended when the domain enters reset is lost with that
+  search, and so is one accepted at the edge at which the domain enters reset. A search that
+  ends at that edge, or one ``clk`` cycle before it, can lose its done event. In each case
+  ``BUSY`` and ``DONE`` read 0 after the reset.
 * A write to ``CONTROL`` with ``START`` set, while the ``clk`` domain is in reset, is
   answered with SLVERR and has no effect.
 * The configuration registers keep their values.
@@ -68,6 +70,8 @@ A reset of the ``axi_clk`` domain alone has these effects.
   started, and its DCIs are sent on ``dci_*`` as usual. If the search ends while the
   ``axi_clk`` domain is in reset, its done event is not seen, so ``DONE`` stays 0.
 * A CORESET being received goes on being received. Its geometry was copied at its opener.
+* An opener accepted while the domain is in reset, or later but before
+  ``CORESET_GEOMETRY`` is written again, finds ``N_RB`` = 0 and stores nothing.
 
 No reset, of one side or of both, ever creates or repeats a start command or a done event.
 
@@ -108,17 +112,22 @@ LLRs that are ignored. A symbol of ``N_RB`` resource blocks takes
 At an opener the ingest copies ``CORESET_GEOMETRY`` (``N_RB``, CORESET symbol count
 ``S`` and first CORESET symbol ``F``, which is the length of the LTE control region) and
 restarts its count. An opener that finds ``S`` = 0 or ``N_RB`` outside 6 to 275 stores
-nothing, and the beats that follow are dropped until the next opener. After an opener, beats with a symbol code below ``F`` lie in the LTE
-control region and are dropped, and so are beats with a code of ``F + S`` or more. The
-beats of symbol ``F + s`` are stored in order at words ``s W`` to ``s W + W - 1`` of the
+nothing, and the beats that follow are dropped until the next opener. After an opener,
+beats with a symbol code below ``F`` lie in the LTE control region and are dropped, and so
+are beats with a code of ``F + S`` or more. The beats of symbol ``F + s`` are stored in order at words ``s W`` to ``s W + W - 1`` of the
 CORESET buffer. A beat beyond the ``W`` of its symbol is dropped. When ``S W`` beats have
 been stored, the CORESET is complete and ``llr_ready`` stays low until a search of that
 CORESET has ended. Beats that arrive before the first opener, or after a search has ended
 and before the next opener, are accepted and dropped. A new opener before the CORESET is
 complete discards the beats stored so far and starts again.
 
-``llr_ready`` is high in all other cycles outside reset: the ingest accepts one beat per
-cycle.
+``llr_ready`` is high in all other cycles outside reset, so the ingest accepts one beat
+per cycle. It never depends on ``llr_valid`` in the same cycle.
+
+Beats of different CORESET symbols may arrive interleaved, and each symbol's beats are
+stored in the order in which they arrive. The search uses the ``N_RB`` and ``S`` that the
+stored CORESET's opener copied, whatever ``CORESET_GEOMETRY`` holds when ``START`` is
+written.
 
 DCI output
 ----------
@@ -147,8 +156,14 @@ Each DCI whose CRC matched one of its candidate's RNTIs is sent as a header beat
 by ``ceil(A / 64)`` payload beats, where ``A`` is its payload size in bits (12 to 140).
 Payload bit ``a_i`` of TS 38.212 section 7.3.1 is bit ``i mod 64`` of payload beat
 ``floor(i / 64)``, and the bits above ``a_{A-1}`` in the last beat are 0. DCIs leave in
-the order in which their decoders finished, which is not the candidate order. Beats of one
-DCI can be separated by cycles in which ``dci_valid`` is low.
+the order in which their decoders finished, which is not the candidate order. The output
+register holds one beat, so ``dci_valid`` is low for at least one cycle after each beat
+that is taken, and the port passes at most one beat every two cycles.
+
+The result queue holds four DCI beats and the output register one, and failed results
+take no room. A search ends only when the result of its last decode has entered the queue,
+so while ``dci_ready`` is held low a search whose DCIs need more than those five beats
+stalls, and ``DONE`` waits with it.
 
 .. list-table:: DCI header beat
    :header-rows: 1
@@ -189,15 +204,84 @@ DCI can be separated by cycles in which ``dci_valid`` is low.
 AXI4-Lite slave
 ---------------
 
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``s_axi_awvalid``
+     - in
+     - write address valid
+   * - ``s_axi_awready``
+     - out
+     - write address accepted
+   * - ``s_axi_awaddr[11:0]``
+     - in
+     - write byte address
+   * - ``s_axi_wvalid``
+     - in
+     - write data valid
+   * - ``s_axi_wready``
+     - out
+     - write data accepted
+   * - ``s_axi_wdata[31:0]``
+     - in
+     - write data
+   * - ``s_axi_wstrb[3:0]``
+     - in
+     - byte lanes written
+   * - ``s_axi_bvalid``
+     - out
+     - write response valid
+   * - ``s_axi_bready``
+     - in
+     - write response taken
+   * - ``s_axi_bresp[1:0]``
+     - out
+     - OKAY (0) or SLVERR (2)
+   * - ``s_axi_arvalid``
+     - in
+     - read address valid
+   * - ``s_axi_arready``
+     - out
+     - read address accepted
+   * - ``s_axi_araddr[11:0]``
+     - in
+     - read byte address
+   * - ``s_axi_rvalid``
+     - out
+     - read data valid
+   * - ``s_axi_rready``
+     - in
+     - read data taken
+   * - ``s_axi_rdata[31:0]``
+     - out
+     - read data
+   * - ``s_axi_rresp[1:0]``
+     - out
+     - always OKAY (0)
+
 The slave follows AXI4-Lite on ``axi_clk``, with 12-bit addresses and 32-bit data. It
-accepts one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` rise
-together once both the address and the data are valid, for one cycle, and the response
-follows in the next cycle. ``s_axi_arready`` is high for one cycle once ``s_axi_arvalid``
-is high and no read response is pending, and the read data follows in the next cycle.
-Write strobes are honoured byte by byte on the read-write registers. An address that
-names no register reads 0 and ignores writes, with OKAY. A read and a write in the same
-cycle are both served, and the read returns the value from before the write. Responses
-are OKAY except where the table below says SLVERR.
+handles one write and one read at a time, each independently of the other.
+
+* ``s_axi_awready`` and ``s_axi_wready`` are high together for one cycle. They rise after
+  an edge at which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write
+  response is waiting, or the waiting one is taken at that edge (``s_axi_bready`` high).
+  ``s_axi_bvalid`` rises after the write handshake and stays high until ``s_axi_bready``.
+* ``s_axi_arready`` is high for one cycle. It rises after an edge at which
+  ``s_axi_arvalid`` is high and no read response is waiting, or the waiting one is taken
+  at that edge. ``s_axi_rvalid`` and ``s_axi_rdata`` follow the read handshake and stay
+  until ``s_axi_rready``.
+* The address and data are taken at the edge at which the slave raises its ready, so the
+  master must hold them stable from valid to the handshake, as AXI requires.
+* A write takes effect at the edge of its handshake. A read returns the registers as they
+  are just before the edge of its handshake.
+
+Write strobes are honoured byte by byte on the read-write registers. Writes to the
+read-only registers and to addresses that name no register are ignored, and such
+addresses read 0. Address bits 1 and 0 are ignored, and no address aliases another.
+``s_axi_bresp`` is OKAY except where the text below says SLVERR.
 
 .. list-table:: registers
    :header-rows: 1
@@ -216,7 +300,7 @@ are OKAY except where the table below says SLVERR.
      - ``CONTROL``
      - WO
      - 0
-     - bit 0 ``START``: writing 1 starts a search
+     - bit 0 ``START``: writing 1 starts a search; reads 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -296,28 +380,27 @@ are OKAY except where the table below says SLVERR.
 
 ``BUSY`` is high from a ``START`` that was accepted to the end of its search, and stays
 high until the search's done event has set ``DONE``, so a read never finds ``BUSY`` and
-``DONE`` both low after a search that ended normally, and a ``START`` is never taken in the
-same cycle as the event.
+``DONE`` both low after a search that ended normally.
 ``CORESET_READY`` is high while a complete CORESET is stored. Both belong to the ``clk``
 domain, as do the ``STAT_*`` registers. ``DONE`` belongs to the ``axi_clk`` domain. It is
 set by the done event that the ``clk`` domain raises when a search ends, and cleared by
 the next accepted ``START`` and by a reset of the ``axi_clk`` domain.
 
 ``START`` is taken from byte lane 0, so a write without ``s_axi_wstrb[0]`` does nothing
-and is answered with OKAY. Address bits 1 and 0 are ignored. A write to ``CONTROL`` with
-``START`` set is accepted, with OKAY, when the ``clk`` domain
-is out of reset and ``BUSY`` is low. It is refused with SLVERR, and has no effect, while
-``BUSY`` is high or the ``clk`` domain is in reset. An accepted ``START`` makes the
-``clk`` domain copy every configuration register. The search begins once the copy is
-made and a complete CORESET is stored, so a ``START`` may come before the CORESET's last
-beat. A search covers search spaces 0 to 3 in order, and within each the aggregation
-levels in increasing order, the candidates in increasing ``m`` and the DCI sizes in
-increasing index. A search ends when every candidate has been decoded and its result has
-reached the output queue. The DCIs that it found may still be waiting on ``dci_ready``
-then.
+and is answered with OKAY. A write to ``CONTROL`` with ``START`` set is accepted, with
+OKAY, when the ``clk`` domain is out of reset and ``BUSY`` is low. It is refused with
+SLVERR, and has no effect, while ``BUSY`` is high or the ``clk`` domain is in reset. An
+accepted ``START`` makes the ``clk`` domain copy every configuration register one ``clk``
+cycle after the write handshake. From the first read whose handshake comes after that of
+the ``START``, ``BUSY`` reads 1 and ``DONE`` 0 until the search ends.
 
-Writes to the configuration registers during a search change only the next search.
-Writes to ``CORESET_GEOMETRY`` take effect at the next opener.
+The search begins once the copy is made and a complete CORESET is stored, so a ``START``
+may come before the CORESET's last beat, and a ``START`` written while no CORESET is
+stored waits, with ``BUSY`` at 1, for the next one. A search covers search spaces 0 to 3
+in order, and within each the aggregation levels in increasing order, the candidates in
+increasing ``m`` and the DCI sizes in increasing index. A search ends when every candidate
+has been decoded and its result has reached the output queue. The DCIs that it found may
+still be waiting on ``dci_ready`` then.
 
 Scan
 ----
@@ -340,21 +423,63 @@ Scan
 
 Chains 0 to 15 are those of the partitions (chain ``4 d + c`` is chain ``c`` of
 ``u_decoder{d}``), chain 16 holds the ``axi_clk`` registers and chains 17 to 19 the top's
-``clk`` registers. Scan flip-flops of ASAP7 have an inverting output, so each chain
-inverts its data an odd or even number of times as given in the scan chain report of the
-layout. In the RTL the scan outputs are tied low.
+``clk`` registers. Scan flip-flops of ASAP7 pass their inverted output along the chain,
+so a chain of odd length inverts its data. The length of each chain is given in the
+Integration chapter, section Scan. In the RTL the scan outputs are tied low.
 
 Partition ports
 ---------------
 
-``polar_list_decoder`` has ``clk``, ``rst_n``, the candidate stream ``cand_*``, the
-result stream ``res_*`` and its scan ports ``scan_en``, ``scan_in[3:0]`` and
-``scan_out[3:0]``. Both streams are valid/ready streams on ``clk`` with the rules of the
-DCI output. Every port except the scan ports is registered inside the partition. The partition
-registers ``rst_n`` once more, so it enters and leaves reset one cycle after the top's
-``clk`` domain. The top's own handshake outputs toward a partition (``cand_valid`` and
-``res_ready``) are low while the top's ``clk`` domain is in reset, so no transfer between
-the levels completes while either side is in reset.
+.. list-table:: ports of ``polar_list_decoder``
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - the top's ``clk``
+   * - ``rst_n``
+     - in
+     - the top's registered ``rst_n``, active low, registered once more inside
+   * - ``cand_valid``
+     - in
+     - a candidate beat is offered
+   * - ``cand_ready``
+     - out
+     - the beat is accepted at a rising edge of ``clk`` where both are high
+   * - ``cand_data[63:0]``
+     - in
+     - the beat
+   * - ``cand_last``
+     - in
+     - the beat is the last of its candidate
+   * - ``res_valid``
+     - out
+     - a result beat is offered; once raised it stays high with stable data until
+       accepted, except in reset
+   * - ``res_ready``
+     - in
+     - the beat is accepted at a rising edge of ``clk`` where both are high
+   * - ``res_data[63:0]``
+     - out
+     - the beat
+   * - ``res_last``
+     - out
+     - the beat is the last of its result
+   * - ``scan_en``
+     - in
+     - 1 shifts every chain, 0 in functional mode
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - chains 0 to 3, all on ``clk``; in the RTL ``scan_out`` is tied low
+
+Every port except the scan ports is registered inside the partition. Because ``rst_n`` is
+registered once more, the partition enters and leaves reset one cycle after the top's
+``clk`` domain, and ``cand_ready`` and ``res_valid`` are low in every cycle in which the
+partition is in reset. The top's own handshake outputs toward a partition (``cand_valid``
+and ``res_ready``) are low while the top's ``clk`` domain is in reset, so no transfer
+between the levels completes while either side is in reset.
 
 A candidate is three header beats and ``N / 8`` LLR beats, ``cand_last`` on the last.
 
@@ -386,13 +511,20 @@ its LLR in bits ``7i + 6`` to ``7i``, in two's complement from -63 to 63, and bi
 ``56 + i`` is 1 when the position is in the information set (payload or CRC bit) and 0
 when it is frozen.
 
-``cand_ready`` is high whenever the partition can take a beat. The partition buffers one
-candidate while it decodes another, so it takes a new candidate while decoding.
+The partition loads one candidate into one half of its channel buffer while it decodes
+the candidate in the other half. Its beats pass through an input queue of two beats.
+``cand_ready`` is registered and never depends on ``cand_valid`` in the same cycle. It is
+high while the input queue has room, which includes the cycles in which both halves hold
+candidates, so the partition then takes the first two beats of a third candidate into the
+queue and holds ``cand_ready`` low until the decode in progress releases its half. A decode
+releases its half once its result has been selected, before the result's header is
+offered, so a result waiting on ``res_ready`` does not keep the next candidate from
+starting. While a half is free, the partition takes one beat per cycle.
 
 A result is a header beat, followed for a passing result by ``ceil(A / 64)`` payload beats
 in the layout of the DCI output. ``res_last`` marks the last beat, which is the header
 alone for a failed result. The partition returns exactly one result for each candidate,
-in the order in which it received them.
+in the order in which it received them, and can pass a result beat in every cycle.
 
 .. list-table:: result header beat
    :header-rows: 1
@@ -413,6 +545,60 @@ in the order in which it received them.
    * - 51:44
      - payload size ``A`` = ``K`` - 24
    * - 63:52
-     - decode cycles, from the cycle after the partition takes a loaded candidate to the
-       cycle in which the header is first offered, saturating at 4095; a result held back
-       by ``res_ready`` before its header is offered counts the wait too
+     - decode cycles, saturating at 4095, as the chapter Candidate processing and decoding
+       defines them (section Decode cycles): to the cycle in which the header enters the
+       port register, one cycle before ``res_valid`` shows it, with any wait for
+       ``res_ready`` included
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register, buffer or
+decoder. The cases that involve a reset are given in `Clocks and resets`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - A read and a write of one register, handshakes at the same edge
+     - The read returns the value from before the write.
+   * - A configuration write while a search runs
+     - Only the next search sees it.
+   * - A write of ``CORESET_GEOMETRY`` and an opener
+     - The opener copies the geometry as it stands just before the edge at which the opener
+       is accepted, so a write whose handshake is at that edge reaches only the next
+       opener.
+   * - ``START`` and configuration writes
+     - The slave cannot complete another write before the copy is made, so the copy holds
+       every write whose handshake came before that of the ``START`` and none after it.
+   * - ``START`` while ``BUSY`` is 1, because a search runs or its done event has not yet
+       set ``DONE``
+     - SLVERR, and nothing changes. A ``START`` therefore never meets the done event on
+       ``DONE``.
+   * - ``START`` before the CORESET is complete, or a new opener after ``START``
+     - The search waits for the last beat of the CORESET being received, and an opener
+       before that beat restarts the CORESET that the search will use.
+   * - An LLR beat while a stored CORESET waits for its search or is searched
+     - ``llr_ready`` is low, and the beat waits until the search of that CORESET ends.
+   * - The end of a search and reads of ``STATUS`` and ``STAT_*``
+     - The ``STAT_*`` registers take the search's figures at the ``clk`` edge at which it
+       ends. ``BUSY`` falls and ``DONE`` rises together at the next ``axi_clk`` edge, so a
+       read that finds ``DONE`` at 1 also finds the ``STAT_*`` of that search.
+   * - A candidate ready for dispatch while decoders are busy
+     - The dispatcher sends each whole candidate to a decoder whose ``cand_ready`` was high
+       in the cycle before, searching in round-robin order from the decoder after the last
+       one chosen. A decoder keeps ``cand_ready`` high while its input queue has room, also
+       while both of its halves hold candidates, so a candidate can wait there for the end
+       of that decoder's decode while another decoder is idle.
+   * - A candidate beat arriving while the partition finishes a decode
+     - The beat loads the free half, and the finishing decode releases the other, so the
+       two do not interact and their order is free.
+   * - Results of several decoders waiting at once
+     - The result queue takes one whole result at a time, in round-robin order from the
+       decoder after the last one served. DCIs leave in the order in which their results
+       were taken, and the header names the decoder.
+   * - The result queue filling while it sends a beat
+     - Both happen in the same cycle. When the queue is full it takes no beat in that
+       cycle, and the waiting beat enters in the next one. No beat is lost or repeated.

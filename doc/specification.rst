@@ -337,6 +337,50 @@ registers is balanced by the clock script and checked by a skew report of the pr
 Timing flat across the hierarchy covers the paths between the top's slices and the
 partitions' port registers.
 
+Both levels build their trees from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12f`` with the
+skew bounded at 30 ps, which is 2.3% of the base period and 2.4% of the B-stepping's.
+With the 35 ps of setup uncertainty, 65 ps of each period go to the clock, which leaves
+1,234 ps at the base and 1,185 ps in the B-stepping for logic and wires. The macros'
+clock pins are held off the tree and fed afterwards from the ungated register tree, each
+through one or two buffers of its own, so that a macro is clocked with the flip-flops
+that take its outputs. Port delays count from the mean clock arrival at the registers, so
+the insertion delay from a clock pin takes nothing from a port budget. The top's tree
+counts each partition's insertion as the partition's views give it (169 ps in the slow
+view and 98 ps in the fast one), and the small ``axi_clk`` tree is delayed at its root until its mean register arrival is
+within 5 ps of that of ``clk``.
+
+.. list-table:: clock budgets, base figures with extracted wires
+   :header-rows: 1
+
+   * - item
+     - budget
+     - base
+     - run record
+   * - skew within each tree
+     - 30 ps
+     - 17.8 ps in the partition, 29.1 ps at the top
+     - "Clock tree, routing and sign-off of the partition" and "... of the top"
+   * - ``clk`` and ``axi_clk`` ports
+     - 20 ps either way, outside the block
+     - applied in timing
+     -
+   * - registers that cross between ``clk`` and ``axi_clk``
+     - 5 ps between the mean arrivals, at the tree build
+     - 15.0 ps at most
+     - "Clock tree, routing and sign-off of the top"
+   * - partition registers against the top registers beside them
+     - the 30 ps of the tree
+     - 38 to 43 ps later at SS, over the budget, with no failing path
+     - "Clock tree, routing and sign-off of the top"
+   * - insertion from the ``clk`` pin to the top's registers
+     - none, outside the port budgets
+     - 353.6 ps at SS, 210.9 ps at FF
+     - "Clock tree, routing and sign-off of the top"
+
+The partitions' registers are late because the extracted tree at the top is about 60 ps
+faster than its estimate at the tree build, while the partitions' insertion comes from
+their extracted views. Tapping the partitions' clock pins about 40 ps earlier is open.
+
 Resets
 ------
 
@@ -427,7 +471,7 @@ Modes and scan
      - 10 ns
      - 10 ns
      - 1
-     - 40%
+     - 40% on the scan ports, the ``func`` shares on the others
 
 The design is fully scanned. All flip-flops become ``SDFH`` scan flip-flops after
 synthesis, and the clock gates are ICG cells behind ``clock_gate`` with their test enable
@@ -668,10 +712,10 @@ survivor loop and adds the payload shift of 164 - ``K`` bits to the result assem
      - 36
      - 448
 
-These counts are for a DCI found in the first path of the list. Because the result step
-checks the paths one a cycle, a DCI in a later path adds up to four cycles, and a candidate
-without a DCI can take one cycle more than the table. Apart from that step, none of these
-counts depends on ``LIST_SIZE``.
+These counts are for a DCI found in the first path of the list. The result step checks the
+paths one a cycle, so a DCI in a later path adds up to four cycles. The exact count of
+every case, a candidate without a DCI included, follows the rule of the chapter Candidate
+processing and decoding (section Decode cycles).
 
 Floorplan
 ---------
@@ -826,9 +870,23 @@ macros' power budgets and is an estimate.
 Static IR drop is limited to 3% per rail, split as 1.5% at the top and 1.5% in the
 partition, because the drops of the two levels add. At the top each partition instance
 counts with the power of the partition's own sign-off run, which is the default for a
-hardened block. The floorplan, pins, macros and grid stay as they are through the
-B-stepping, so the M7 grid is sized with that power at 800 MHz before the base database is
-frozen. IR figures that use the macro power budgets are estimates.
+hardened block. IR figures that use the macro power budgets are estimates.
+
+The M7 pitch follows from the top's share. Each M7 strap carries the current of a stripe
+of the L as wide as the pitch, between feed points 43.2 um apart, so its part of the drop
+grows with the pitch, while the part below M7 does not. Fitted to the two passes, the drop
+on VDD is about 0.56% + 0.156% per um of pitch. The top's 1.5% then allows a pitch of up to
+about 6 um. A pitch of 5.4 um would give about 1.40%, which leaves too little for the
+estimate's error, and 3.6 um gives 1.12% and leaves 0.38 points. The partition's M5 and
+M6 straps at 5.4 um give 1.10% of its own 1.5% (run record "Clock tree, routing and
+sign-off of the partition").
+
+The floorplan, pins, macros and grid stay as they are through the B-stepping, so the grid
+must also carry the current at 800 MHz, which the sign-off runs at 770 MHz do not measure.
+The current rises by at most 1.299 / 1.250 - 1 = 3.9%, if all of it scales with the clock,
+which gives about 1.16% on VDD and 1.17% on VSS at the top and 1.14% in the partition, 2.3%
+in all against 3%. These figures are estimates from the base runs, and the drop analysis of
+the B-stepping databases replaces them.
 
 Timing targets
 --------------
@@ -908,14 +966,17 @@ against ``axi_clk``.
      - 779 ps
      - 750 ps
    * - ``scan_in``, ``scan_out``, in ``scan_shift`` (10 ns)
-     - 40%
      - 60%
-     - 4 ns
-     - 4 ns
+     - 40%
+     - 6 ns
+     - 6 ns
 
 ``scan_en`` takes the streams' split because it crosses the top to all four copies before
-it fans out inside them. The partition's constraints and sign-off configuration use these
-budgets.
+it fans out inside them. The partition's scan ports take it as well, because the top's own
+scan ports already give 40% of the shift period to the outside, which leaves the top 20%
+(2 ns) for its wires of up to about 490 um to the far copy. The partition's constraints set
+these budgets, and its sign-off configuration requires at least 60% outside in ``func``
+and at least 40% in ``scan_shift``.
 
 The long paths are known in advance. The survivor loop is split over its two cycles as
 described under Decoder partition, and its select is registered before it fans out. At
@@ -930,20 +991,44 @@ B-stepping
 ----------
 
 The first stepping ships at 770 MHz and the B-stepping runs the block at 800 MHz. Both
-revisions are delivered. After netlist freeze the signed-off routed databases of both
-levels go from 1.299 ns to 1.250 ns by timing-ECO rounds of sizing, Vt swaps and
-buffering.
+revisions are delivered. The signed-off routed databases of both levels go from 1.299 ns
+to 1.250 ns by timing-ECO rounds, with ``axi_clk`` at 2.500 ns and scan shift still at
+10 ns. Uncertainty, derates, the port budgets as shares of each clock's own period and the
+20 ps limit between the clock ports are those of the base.
 
-* The logic does not change, and each round is proved equivalent to the frozen netlist.
+* The logic does not change, and each round is proved equivalent to the frozen netlist,
+  register by register.
 * Floorplan, pins, macros and power grid stay as they are.
-* At most 6% of each level's cells, counted against the base database, are added,
-  resized, swapped or moved. At the cell counts of the trial placement this is about
-  1,580 cells in a partition and 1,160 at the top. The routed base database sets the
-  final figure.
-* Each round records its WNS and its count of touched cells.
+* At most 6% of each level's cells, counted over all rounds against the base database, are
+  added, resized, swapped in Vt or moved.
+* SLVT stays at most 35% of the cells, and static IR drop at most 1.5% at each level at
+  800 MHz.
 
-The touch limit binds before the SLVT limit. A partition that leaves the base at 25% SLVT
-can swap at most 6% of its cells, which brings it to 31%.
+The base's RTL, constraints and flow scripts are not changed for the B-stepping. A round is
+a stage of its own on the routed database of the round before. It reads that database
+with the sign-off parasitics of its layout and the constraints with the B-stepping's
+periods, which make patches from the base's. It repairs setup to a margin by sizing and Vt
+swaps first, then by buffering, cloning and splitting loads, and it adds hold buffers only
+where a change breaks hold. It swaps no pins, rebuilds no logic and copies no register.
+Cells that it did not change are locked while the new and resized cells are legalized,
+only the nets of changed or moved cells are routed again, and fill, the final report and
+GDS follow as in the base flow. The B-stepping partition then gets its own views, one
+session a corner, and the top's rounds run against them.
+
+Disturbance count
+~~~~~~~~~~~~~~~~~
+
+The count covers the standard cells of a level, which are the kit's cells of every Vt.
+Taps, fill and decap cells are laid by rule and are left out, as are the macros and, at the
+top, the partition copies. The base figure is the number of these cells in the level's
+base routed database. A cell of the B-stepping database is added if its name is not in the
+base, resized if its master is another cell, swapped if only the Vt of its master differs,
+and moved if its origin or orientation differs. A base cell that is missing is removed. A
+cell counts once however many of these apply, and the share is the number of such cells
+over the base figure. ``make eco-disturbance`` counts it from the routed DEFs of both
+revisions, by class, and fails above 6%. The sign-off configurations of the B-stepping
+hold a coarser figure as a goal, the sum of the added, resized and moved cells that the
+frozen check reports over the same base figure.
 
 List size
 ---------
