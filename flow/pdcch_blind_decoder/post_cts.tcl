@@ -41,9 +41,9 @@ proc mean_arrival {clock {pins {}}} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-proc clock_buffer {name x y} {
+proc clock_buffer {name x y {master BUFx12f_ASAP7_75t_L}} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
@@ -156,19 +156,40 @@ global_connect
 estimate_parasitics -placement
 
 # partition clocks
-# the tree builder balances each partition by the insertion of its view (max_clock_tree_path);
-# its registers are checked here against the top registers that feed it and take its results
+# the tree builder balances each partition by its view's insertion on the placement estimate,
+# which prices the clk trunks about 30 ps slower than extraction, so the taps are chosen on the
+# extracted tree: the design is routed and extracted once here, and the trial wires are removed
+# again before repair
 set views [open $::env(PARTITION_VIEWS)/polar_list_decoder_slow.lib]
 set text [read $views]
 close $views
-if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion]} {
+if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template insertions]} {
     error "no max_clock_tree_path in the partition's slow view"
 }
+set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template]
+if {![regexp $pattern $text -> slews]} {
+    error "no index of $template in the partition's slow view"
+}
+set slews [split $slews ,]
+set insertions [split $insertions ,]
+
+# the view's insertion at the slew that the pin sees
+proc insertion_at {slew slews insertions} {
+    set last [expr {[llength $slews] - 2}]
+    for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $slews $i [expr {$i + 1}]] low high
+    lassign [lrange $insertions $i [expr {$i + 1}]] early late
+    return [expr {$early + ($late - $early) * ($slew - $low) / ($high - $low)}]
+}
+
+# top registers that feed each partition and take its results
+set partitions {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "polar_list_decoder"} {
-        continue
+    if {[[$inst getMaster] getName] eq "polar_list_decoder"} {
+        lappend partitions [$inst getName]
     }
-    set name [$inst getName]
+}
+foreach name $partitions {
     set neighbours {}
     foreach pin [get_fanin -to [get_pins $name/cand_*] -startpoints_only] {
         if {[get_property $pin is_register_clock]} {
@@ -182,11 +203,182 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    set target [mean_arrival clk $neighbours]
-    set inner [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]
-    puts [format "clock tree: %s clock pin %.1f ps, its registers %.1f ps, %d top registers beside it %.1f ps" \
-        $name [expr {$inner - $insertion}] $inner [llength $neighbours] $target]
+    dict set beside $name $neighbours
 }
+
+# trial route and extraction
+# the cells are legalized for the trial and put back afterwards, so that the trial leaves the
+# placement as the tree builder and the repair would otherwise see it; the flow takes the routing
+# layers out of this stage's environment, so they are read back from the database
+set placed {}
+foreach inst [$block getInsts] {
+    lappend placed $inst [$inst getOrient] [$inst getLocation] [$inst getPlacementStatus]
+}
+detailed_placement
+set tech [ord::get_db_tech]
+set ::env(MIN_ROUTING_LAYER) [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set ::env(MAX_ROUTING_LAYER) [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+source $::env(FASTROUTE_TCL)
+global_route
+detailed_route
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set trial_spef $::env(RESULTS_DIR)/4_cts_trial.spef
+write_spef $trial_spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $trial_spef
+}
+
+# arrivals are compared without OCV, as the view gives its insertion and as the clock report
+# takes the midpoint of early and late arrival
+unset_timing_derate
+set extracted {}
+foreach net $trunk {
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            set pin [[$load getInst] getName]/[[$load getMTerm] getName]
+            dict set extracted $pin [get_property [get_pins $pin] arrival_max_rise]
+        }
+    }
+}
+set targets {}
+foreach name $partitions {
+    set clock_pin [get_pins $name/clk]
+    set insertion [insertion_at [get_property $clock_pin slew_max_rise] $slews $insertions]
+    set target [expr {[mean_arrival clk [dict get $beside $name]] - $insertion}]
+    dict set targets $name $target
+    dict set extracted $name/clk [get_property $clock_pin arrival_max_rise]
+    puts [format "clock tree: %s clock pin %.1f ps extracted, insertion %.1f ps, top registers beside it %.1f ps, pin target %.1f ps" \
+        $name [dict get $extracted $name/clk] $insertion [expr {$target + $insertion}] $target]
+}
+
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+}
+foreach {inst orient location status} $placed {
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+}
+estimate_parasitics -placement
+
+# partition taps
+# each pin keeps its branch or moves behind one or two buffers to one of the nearest trunk nets,
+# whichever brings it closest to its target; a candidate's arrival is the extracted arrival at
+# the trunk load where it taps, plus the estimated delay from there to the pin
+# a tap may delay the other loads of its trunk net by 1 ps at most, because those nets also
+# clock top registers whose skew must stay within 30 ps; the tap itself is the smallest buffer
+set estimated {}
+foreach pin [dict keys $extracted] {
+    dict set estimated $pin [get_property [get_pins $pin] arrival_max_rise]
+}
+set smallest [lindex $::env(CTS_BUF_LIST) 0]
+set index 0
+set emptied {}
+foreach name $partitions {
+    set iterm [[$block findInst $name] findITerm clk]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set target [dict get $targets $name]
+    set branch [$iterm getNet]
+    set best [list [expr {abs([dict get $extracted $name/clk] - $target)}] keep]
+
+    set nearest {}
+    foreach net $trunk {
+        if {$net eq $branch} {
+            continue
+        }
+        set distance {}
+        foreach load [$net getITerms] {
+            set pin [[$load getInst] getName]/[[$load getMTerm] getName]
+            if {![dict exists $extracted $pin] || [[$load getInst] getName] in $partitions} {
+                continue
+            }
+            lassign [[$load getInst] getLocation] x y
+            set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance eq {} || $span < $distance} {
+                set distance $span
+                set tap [list $x $y]
+                set reference $pin
+            }
+        }
+        if {$distance ne {}} {
+            lappend nearest [list $distance $net $tap $reference]
+        }
+    }
+    set nearest [lsort -integer -index 0 $nearest]
+
+    $iterm disconnect
+    set first [clock_buffer clkbuf_partition_${index}_0 $pin_x $pin_y $smallest]
+    set last [clock_buffer clkbuf_partition_${index}_1 $pin_x $pin_y]
+    incr index
+    foreach candidate [lrange $nearest 0 11] {
+        lassign $candidate distance net tap reference
+        $first setLocation {*}$tap
+        [$first findITerm A] connect $net
+        foreach stages {1 2} {
+            if {$stages == 1} {
+                $iterm connect [[$first findITerm Y] getNet]
+            } else {
+                [$last findITerm A] connect [[$first findITerm Y] getNet]
+                $iterm connect [[$last findITerm Y] getNet]
+            }
+            estimate_parasitics -placement
+            set shift [expr {[get_property [get_pins $reference] arrival_max_rise] - [dict get $estimated $reference]}]
+            set estimate [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [dict get $estimated $reference]}]
+            set arrival [expr {[dict get $extracted $reference] + $estimate}]
+            set gap [expr {abs($arrival - $target)}]
+            if {$shift <= 1.0 && $gap < [lindex $best 0]} {
+                set best [list $gap $net $tap $stages $arrival]
+            }
+            $iterm disconnect
+            [$last findITerm A] disconnect
+        }
+        [$first findITerm A] disconnect
+    }
+
+    # the pin keeps its branch unless a tap is closer, and a branch left without loads goes
+    set unused {}
+    if {[lindex $best 1] eq "keep"} {
+        set unused [list $first $last]
+        $iterm connect $branch
+        puts [format "clock tree: %s keeps %s, %.1f ps from its target" $name [$branch getName] [lindex $best 0]]
+    } else {
+        lassign $best gap net tap stages arrival
+        $first setLocation {*}$tap
+        [$first findITerm A] connect $net
+        if {$stages == 1} {
+            set unused [list $last]
+            $iterm connect [[$first findITerm Y] getNet]
+        } else {
+            [$last findITerm A] connect [[$first findITerm Y] getNet]
+            $iterm connect [[$last findITerm Y] getNet]
+        }
+        lappend emptied $branch
+        puts [format "clock tree: %s on %s through %d buffers, %.1f ps extracted and estimated, %.1f ps from its target" \
+            $name [$net getName] $stages $arrival $gap]
+    }
+    foreach buffer $unused {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+foreach branch $emptied {
+    while {[llength [$branch getITerms]] == 1} {
+        set driver [[lindex [$branch getITerms] 0] getInst]
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $branch
+        set branch $upstream
+    }
+}
+global_connect
+read_sdc $::env(CONSTRAINTS_FILE)
+estimate_parasitics -placement
 
 report_clock_skew
 
