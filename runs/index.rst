@@ -99,6 +99,123 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - L at 53.3%
+   * - mutants, second round
+     - partition
+     - bench and mutants (28 of 30, 18 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mutants, second round
+     - top
+     - bench and mutants (27 of 30, 18 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - equivalence 1
+     - partition, placed, against its RTL
+     - proved in 7.1 s (no answer at 286 s before)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ECO equivalence job
+     - both levels, 4_cts and a changed gate against the base
+     - proved; the changed gate fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - own checks, routed targets
+     - partition, from partition routing 2
+     - targets check of the routed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,761 core, 53.5% (above 52%)
+   * - own checks, routed targets
+     - top, from top routing 2
+     - targets check of the routed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - L at 53.28% (outside 52 +- 1)
+   * - boundary clock 1
+     - top, taps on the extracted tree, no bound
+     - GDS, sign-off timing only
+     - 130.0
+     - 0
+     - 10.4
+     - 1 track
+     - 0 (router)
+     - 29,648 cells
+   * - boundary clock 2
+     - top, taps bounded to 1 ps
+     - GDS, sign-off timing only
+     - 81.5
+     - 0
+     - 10.3
+     - 2 tracks
+     - 0 (router)
+     - 29,511 cells
+   * - boundary clock 3
+     - top, as 2 with placement restored
+     - GDS, sign-off timing only
+     - 112.3
+     - 0
+     - 10.7
+     - 1 track
+     - 0 (router)
+     - 29,426 cells
+   * - boundary clock, views with wires
+     - top against views with wires (experiment)
+     - GDS, flow's extraction
+     - 94.8 (flow report)
+     - 0
+     - 9.6
+     - 1 track
+     - 0 (router)
+     - 30,608 cells
+   * - boundary clock, adopted
+     - top, views with wires and taps of pass 3
+     - GDS, sign-off timing only
+     - 99.7
+     - 0
+     - 10.7
+     - not read
+     - 0 (router)
+     - 30,313 cells
+   * - B-stepping partition round 1, first try
+     - partition at 1.250 ns, hold margin 15 ps
+     - GDS, flow's extraction
+     - 23.5 (flow report)
+     - 0
+     - 16.4 (flow report)
+     - 0
+     - 0 (router)
+     - 570 cells touched, not used
+   * - B-stepping partition round 1
+     - partition at 1.250 ns
+     - GDS, views and sign-off
+     - 39.2
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 15 cells touched (0.05%), 53.5%
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -114,3 +231,7 @@ both the router's checker and the kit's deck.
    2026-12-23-mutants
    2026-12-23-partition-routing
    2026-12-23-top-routing
+   2026-12-23-equivalence
+   2026-12-23-own-checks
+   2026-12-23-boundary-clock
+   2026-12-23-eco-partition-round1
