@@ -275,3 +275,4 @@ scan-test-routed: $(top_results)/6_final.odb $(partition_results)/6_final.odb
 		$(partition_results)/6_final.odb $(partition_reports)/scan_chains.tsv
 
 include tests/checks.mk
+include model/studies.mk

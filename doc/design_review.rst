@@ -55,7 +55,7 @@ run records are named by their titles.
        partial sums are kept in 127 flip-flops per path. Only 128 of those that the
        root's g needs at ``N`` = 512 are in memory, in the flag bits of the stage of 128
        LLRs.
-     - reference model error rate at 7 bits against wider LLRs, run at a list of 8; run
+     - reference model error rate at 7 bits against wider LLRs, run at a list of 5; run
        record "List size from the first synthesis" (5,029 registers at a list size of 5)
    * - 5
      - CRC bits pruned by their running parity leave each parent one passing child, so
@@ -65,7 +65,8 @@ run records are named by their titles.
      - CRC bits branch like information bits. Failing children are marked and kept,
        decoding stops when all are marked, and only an unmarked path can be output.
      - run test=noise of the top testbench (noise and other handsets' DCIs give no
-       output); reference model false-alarm rate, run at a list of 8
+       output); reference model false-alarm rate, run at a list of 5 (run
+       record "Reference model studies at list size 5")
    * - 6
      - A candidate header carries one RNTI, but a candidate is monitored for several, so
        DCIs are lost or each RNTI costs a decode (79,200 cycles a slot instead of

@@ -52,11 +52,15 @@ Commands are run from the repository root.
      - writes them to ``DIR`` instead, to compare with the committed files
    * - ``python3 -m model.test_model``
      - runs the self-tests (about 30 s), which also follow the conventions of pytest
+   * - ``make studies``
+     - runs the three studies below as recorded, with three worker processes, into
+       ``build/studies/`` (about 52 min)
    * - ``python3 -m model.study_bler``
-     - block error rate against LLR width (about 35 min for each ``K``, ``--sizes`` selects
-       them)
+     - block error rate against LLR width (``--sizes`` selects the ``K``, ``--blocks``,
+       ``--list-size`` and ``--processes`` set the run)
    * - ``python3 -m model.study_false_alarm``
-     - false-alarm rate on noise candidates (about 3 min)
+     - false-alarm rate on noise candidates (``--decodes``, ``--list-size`` and
+       ``--processes`` set the run)
    * - ``python3 -m model.study_schedule``
      - decode cycles of the planned schedule (a few seconds)
 
@@ -269,78 +273,93 @@ The ``N`` = 64 candidates carry ``E`` = 108 in their header. The top never produ
 64, because ``E`` is at least 108 and ``K`` at least 36, so those candidates are built with
 the mother code forced to 64 and repetition rate matching.
 
-The ``sustained`` scenario measures cycles per candidate. Of its 192 decodes, 19 reach the
+The ``sustained`` scenario measures cycles per candidate. Of its 192 decodes, 17 reach the
 last bit and the others stop early. The checked CRC bits lie late in the interleaved order
 for ``K`` near 164, so the stops come between leaves 383 and 495 of 512, and an average
-decode takes 87% of the cycles of a full one (see the schedule study).
+decode takes 86% of the cycles of a full one (see the schedule study).
 
 Studies
 -------
 
-The figures below are results of the model, not of the RTL. They were made with a list of
-8, before the list size was set to 5 from the first synthesis, and have not been repeated
-at 5.
+The figures below are results of the model at the list size of the block (5), not of the
+RTL. They come from ``make studies`` (run record "Reference model studies at list size 5"),
+which pins the trial counts, runs three worker processes with one numpy thread each and
+gives every point and shape its own seed, so the figures do not depend on the process
+count. With ``--list-size 8`` and the earlier trial counts the same scripts reproduce the
+figures of the list-8 runs exactly.
 
 Block error rate against LLR width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``python3 -m model.study_bler`` decodes 20,000 blocks at each point with one RNTI and list
-size 8, and gives the block error rate. Each block is received once and decoded in every
-column, so the columns differ only by quantisation. A column names the quantiser scale in
-steps per natural LLR unit (the 6-bit ingest LLR saturates at 31 steps) and the decoder
-width. The reference feeds a 16-bit decoder from a channel quantised at 64 steps and not
-clipped, so it shows the whole quantisation loss.
+``python3 -m model.study_bler`` decodes 200,000 blocks at each point with one RNTI, and
+gives the block error rate. Each block is received once and decoded in every column, so
+the columns differ only by quantisation. A column names the quantiser scale in steps per
+natural LLR unit (the 6-bit ingest LLR saturates at 31 steps) and the decoder width. The
+reference feeds a 16-bit decoder from a channel quantised at 64 steps and not clipped, so it
+shows the whole quantisation loss. The 95% interval of a rate lies within about 4% of it
+near 1e-2, 10% at 2e-3 (363 errors) and 20% at 5e-4 (95 errors).
 
 ===  ===  ==========  ===============  ===============  ================  ===============  ===============  =========
 K    E    Es/N0 (dB)  scale 4, 7 bits  scale 4, 8 bits  scale 4, 10 bits  scale 2, 7 bits  scale 2, 8 bits  reference
 ===  ===  ==========  ===============  ===============  ================  ===============  ===============  =========
-164  432  -1.0        0.39700          0.39695          0.39695           0.41340          0.41340          0.39295
-164  432  -0.5        0.15630          0.15610          0.15610           0.16450          0.16450          0.15275
-164  432  0.0         0.04065          0.03960          0.03960           0.04235          0.04235          0.03935
-164  432  0.5         0.00680          0.00560          0.00560           0.00595          0.00595          0.00555
-164  432  1.0         0.00080          0.00035          0.00035           0.00050          0.00050          0.00040
-40   432  -8.0        0.21785          0.21765          0.21765           0.24750          0.24750          0.21200
-40   432  -7.0        0.04730          0.04700          0.04700           0.05545          0.05545          0.04400
-40   432  -6.0        0.00490          0.00455          0.00455           0.00550          0.00550          0.00450
-40   432  -5.0        0.00010          0.00010          0.00010           0.00015          0.00015          0.00005
+164  432  -1.0        0.472675         0.472665         0.472665          0.487040         0.487040         0.467810
+164  432  -0.5        0.209885         0.209845         0.209845          0.219140         0.219140         0.207380
+164  432  0.0         0.059870         0.059470         0.059470          0.063710         0.063710         0.058680
+164  432  0.5         0.011590         0.010915         0.010915          0.011460         0.011460         0.010680
+164  432  1.0         0.001815         0.001265         0.001265          0.001215         0.001215         0.001235
+40   432  -8.0        0.269620         0.269535         0.269535          0.298475         0.298475         0.259915
+40   432  -7.0        0.071585         0.071410         0.071410          0.082185         0.082185         0.067745
+40   432  -6.0        0.008760         0.008565         0.008565          0.009890         0.009890         0.007980
+40   432  -5.0        0.000475         0.000445         0.000445          0.000560         0.000560         0.000395
 ===  ===  ==========  ===============  ===============  ================  ===============  ===============  =========
 
 The loss of the 7-bit decoder depends on how the demapper scales its LLRs. At 4 steps a
 unit, ingest LLRs reach 31 and leave the decoder one bit of headroom, and the upper stages
 saturate. Near the knee the 7-bit decoder still matches 8 and 10 bits, but at ``K`` = 164 it
-makes 21% more block errors at 0.5 dB and 2.3 times as many at 1.0 dB, about 0.15 dB at a
-block error rate of 1e-3, while the decoders of 8 bits or more stay at the reference. In the
-blocks that only the 7-bit decoder lost, it dropped the right path and stopped early, where
-the 8-bit decoder returned that path first. At 2 steps a unit the 7-bit and 8-bit decoders
-give the same result for every block, and the coarser quantisation costs about 0.03 dB near
-the knee at ``K`` = 164 and 0.1 dB at ``K`` = 40. Decoder LLRs of 7 bits therefore lose
-nothing measurable when one ingest LSB is at least half a natural LLR unit, and the demapper
-must scale its LLRs so.
+makes 6% more block errors at 0.5 dB and 1.43 times as many at 1.0 dB (363 against 253),
+which is about 0.08 dB at a block error rate of 2e-3 when the 8-bit points are interpolated.
+The loss grows towards lower rates, which these points do not reach. At ``K`` = 40 it makes
+2% more at -6.0 dB and 95 errors against 89 at -5.0 dB. Decoders of 8 and 10 bits make the
+same number of errors at every point and stay within 2% of the reference. At 2 steps a unit
+the 7-bit and 8-bit decoders make the same number of errors at every point, and the coarser
+quantisation costs about 0.03 dB near the knee at ``K`` = 164 and 0.1 dB at ``K`` = 40.
+Decoder LLRs of 7 bits therefore lose nothing measurable when one ingest LSB is at least
+half a natural LLR unit, and the demapper must scale its LLRs so.
+
+The 7-bit width was first checked at a list of 8 (20,000 blocks a point), where the 7-bit
+decoder at 4 steps a unit lost about 0.1 dB at 2e-3 and 0.15 dB at 1e-3, and at 2 steps a
+unit nothing measurable. The list of 5 keeps that conclusion, with about the same loss at
+the same error rate. In the reference column the list of 5 needs about 0.15 to 0.2 dB more
+than the list of 8 for the same block error rate at ``K`` = 164 and about 0.25 dB at ``K`` =
+40, down to the rates at which the list-8 run still counted tens of errors.
 
 False alarms on noise
 ~~~~~~~~~~~~~~~~~~~~~
 
-``python3 -m model.study_false_alarm`` decodes 20,000 noise candidates for each shape.
+``python3 -m model.study_false_alarm`` decodes 500,000 noise candidates for each shape.
 A noise candidate returns a DCI only when an unmarked path reaches the end and
 its 16 masked CRC bits differ from its parity by one of the RNTIs. For RNTIs drawn at random,
 a decode whose unmarked paths show ``d`` distinct syndromes hits one of ``R`` RNTIs with
 probability ``1 - C(65536 - d, R) / C(65536, R)``, and the rate is the mean of that over the
 decodes. The direct count with eight fixed RNTIs is given beside it.
 
-===  ===  ===  ==========  ==============  ========  ========  ========  ========  =============
+===  ===  ===  ==========  ==============  ========  ========  ========  ========  ==============
 K    E    N    early stop  unmarked paths  1 RNTI    2 RNTIs   4 RNTIs   8 RNTIs   hits, 8 RNTIs
-===  ===  ===  ==========  ==============  ========  ========  ========  ========  =============
-36   108  128  0.976       0.031           4.67e-07  9.34e-07  1.87e-06  3.74e-06  0 of 20000
-64   216  256  0.972       0.032           4.88e-07  9.75e-07  1.95e-06  3.90e-06  0 of 20000
-40   432  512  0.975       0.031           4.66e-07  9.32e-07  1.86e-06  3.73e-06  0 of 20000
-100  432  512  0.969       0.032           4.90e-07  9.80e-07  1.96e-06  3.92e-06  0 of 20000
-164  432  512  0.973       0.028           4.30e-07  8.59e-07  1.72e-06  3.44e-06  0 of 20000
-164  864  512  0.969       0.032           4.94e-07  9.89e-07  1.98e-06  3.96e-06  0 of 20000
-===  ===  ===  ==========  ==============  ========  ========  ========  ========  =============
+===  ===  ===  ==========  ==============  ========  ========  ========  ========  ==============
+36   108  128  0.985       0.0198          3.01e-07  6.03e-07  1.21e-06  2.41e-06  3 of 500000
+64   216  256  0.983       0.0194          2.96e-07  5.93e-07  1.19e-06  2.37e-06  1 of 500000
+40   432  512  0.984       0.0194          2.96e-07  5.92e-07  1.18e-06  2.37e-06  1 of 500000
+100  432  512  0.981       0.0195          2.97e-07  5.95e-07  1.19e-06  2.38e-06  1 of 500000
+164  432  512  0.981       0.0197          3.01e-07  6.02e-07  1.20e-06  2.41e-06  1 of 500000
+164  864  512  0.981       0.0196          2.99e-07  5.98e-07  1.20e-06  2.39e-06  0 of 500000
+===  ===  ===  ==========  ==============  ========  ========  ========  ========  ==============
 
-About 97% of noise decodes stop early with every path marked, and about 0.03 unmarked paths
-remain at the end on average, so the false-alarm rate is near ``0.03 R / 65536``. That is
-about 4e-6 a decode with eight RNTIs and 5e-7 with one.
+About 98% of noise decodes stop early with every path marked, and about 0.02 unmarked paths
+remain at the end on average, so the false-alarm rate is near ``0.02 R / 65536``. That is
+about 2.4e-6 a decode with eight RNTIs and 3.0e-7 with one, each rate within 2.5% at 95%
+confidence. The direct count gives 7 hits in 3,000,000 decodes, where the estimate predicts
+7.2. At a list of 8 (20,000 decodes a shape) 0.03 unmarked paths remained, and the rate with
+eight RNTIs was 3.4e-6 to 4.0e-6, about 1.5 times as high, because more paths reach the end.
 
 Decode schedule
 ~~~~~~~~~~~~~~~
@@ -369,15 +388,16 @@ start, the decode alone takes 2,500 cycles and misses the 2,400 limit. At most 1
 latency a phase fit on average, so the decoder must issue the first read of each phase
 during the phase before it.
 
-The same count over the 192 decodes of the ``sustained`` scenario, with their early stops,
-gives the decoders' share of its search time.
+The same count over the 192 decodes of the ``sustained`` scenario, with the early stops
+of the list of 5, gives the decoders' share of its search time. At a list of 8 the decodes
+ran longer, with means of 1,726, 1,953 and 2,181 cycles.
 
 =======  ===========  =======  ==================================
 latency  mean cycles  longest  cycles a candidate, four decoders
 =======  ===========  =======  ==================================
-0        1726         1992     432
-1        1953         2246     488
-2        2181         2500     545
+0        1710         1992     427
+1        1935         2246     484
+2        2160         2500     540
 =======  ===========  =======  ==================================
 
 Limits of the model

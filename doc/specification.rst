@@ -1039,6 +1039,14 @@ nearest 24,000 per partition. The finished partition RTL synthesized to 24,274 c
 list size of 5, against 19,801 at 4 and 29,239 at 6, so ``LIST_SIZE`` is 5 (run record
 "List size from the first synthesis"). Each path has its own path memory, so the list
 size also sets the macro count, 32 in the block at 5. The decoder vectors were generated
-at a list size of 5. The reference model's studies of LLR width and false alarms (chapter
-Reference model) ran at a list of 8, before the list size was set, and have not been
-repeated at 5.
+at a list size of 5.
+
+The reference model's studies of error rate, LLR width and false alarms were repeated at a
+list size of 5 (chapter Reference model, section Studies, run record "Reference model
+studies at list size 5"). Against the list of 8 that the plan assumed, the smaller list
+needs about 0.15 to 0.2 dB more for the same block error rate at ``K`` = 164 and about
+0.25 dB at ``K`` = 40. Decoder LLRs of 7 bits lose nothing measurable when one ingest LSB is
+at least half a natural LLR unit. When it is a quarter unit they lose about 0.08 dB at a
+block error rate of 2e-3 (``K`` = 164), about as much as at a list of 8. Noise candidates
+with eight RNTIs give a false alarm in about 2.4e-6 of decodes, against 3.4e-6 to 4.0e-6 at
+a list of 8. No limit is set on either rate.

@@ -216,6 +216,15 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - 15 cells touched (0.05%), 53.5%
+   * - model studies, list size 5
+     - reference model
+     - error-rate, false-alarm and schedule studies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -235,3 +244,4 @@ both the router's checker and the kit's deck.
    2026-12-23-own-checks
    2026-12-23-boundary-clock
    2026-12-23-eco-partition-round1
+   2026-12-23-model-studies
