@@ -269,26 +269,29 @@ The block's static IR drop is at most 3% of each rail, counted from these feed p
 the parent's drop to its M8 straps is outside it. The drops of the two levels add, so the
 limit is shared between them.
 
-.. list-table:: static IR drop, base
+.. list-table:: static IR drop, worst rail
    :header-rows: 1
 
    * - level
      - share of the 3%
-     - measured
-     - run record
+     - base, 770 MHz
+     - B-stepping, 800 MHz
    * - top, feed points to the partitions' M6 pins and the top's own cells
      - 1.5%
-     - 1.12% on ``VDD``, 1.13% on ``VSS``
-     - "Clock tree, routing and sign-off of the top"
+     - 1.13%
+     - 1.17%
    * - partition, its M6 pins (24 ``VDD`` and 24 ``VSS`` straps, 0.288 um at a pitch of
        5.4 um) to its cells
      - 1.5%
      - 1.10%
-     - "Clock tree, routing and sign-off of the partition"
+     - 1.14%
 
-A partition cell therefore sees about 2.2% of drop from the feed points. The top's figure
-counts each partition with the 32.9 mW of the partition's own sign-off run. The block draws
-168.8 mW in the sustained workload, of which 131.5 mW are the four partitions. The SRAMs
+The figures are those of the clean sign-off run of both revisions (run record "Clean
+sign-off run of both revisions"). A partition cell therefore sees about 2.3% of drop from
+the feed points at 800 MHz. The top's figure counts each partition with the power of the
+partition's own sign-off run of the same revision, 32.9 mW at 770 MHz and 34.0 mW at
+800 MHz. The block draws 169.1 mW in the sustained workload at 770 MHz and 174.3 mW at
+800 MHz, of which 131.5 and 135.9 mW are the four partitions. The SRAMs
 are budgeted at 2.0 mW for each of the 8 banks, 0.6 mW for each of the 20 path memories
 and 0.9 mW for each of the 4 channel buffers, 31.6 mW in all. The grid does not change in
 the B-stepping.
@@ -385,55 +388,46 @@ decoders sustain one candidate decode every 600 ``clk`` cycles.
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from a clean checkout. The partition is built first,
-and the top is built against the partition's views and merges the partition's GDS into its
-own. Both levels use one extraction rule set, because ASAP7 has one, so one SPEF serves the
-slow and the fast corner.
+``make signoff`` builds both revisions of both levels from a clean checkout and ends with
+``make handoff``, which writes every view of each level and revision into
+``build/handoff/REVISION/LEVEL/`` (``base`` or ``b``). The partition is built first, and the
+top is built against the partition's views of the same revision and merges that
+partition's GDS into its own. ASAP7 has one extraction rule set, so the three SPEF files of
+a level hold the same parasitics.
 
-.. list-table:: views of the base revision
+.. list-table:: hand-off views of each level and revision
    :header-rows: 1
 
    * - view
-     - partition
-     - top
-   * - GDS
-     - ``make final``, written by the router's final stage with the fake memories left
-       empty
-     - ``make top-final``, with the partition's GDS merged in and the fake memories left
-       empty
-   * - DEF and netlist
-     - ``make final``, the routed database's DEF and netlist, chains stitched
-     - ``make top-final``, the same, with the copies as instances
-   * - LEF
-     - ``make views``, an abstract of the routed database with its occupied layers
-       blocked, pins on M5 and supply pins on M6
-     - not made
-   * - Liberty
-     - ``make views``, one file for each of the slow, fast and typical corners, each
-       written in a session that loads that corner alone, from parasitics extracted from
-       the routed database and constraints read without ``set_driving_cell``
-     - not made
-   * - SPEF
-     - left among the results of the flow's final stage, not copied out
-     - ``make top-final``, from the flow's final extraction
-   * - SDC
-     - a copy of the partition's constraints without ``set_driving_cell``, written beside
-       the Liberty files
-     - not made
+     - how it is made
+   * - GDS (``LEVEL.gds``)
+     - the router's final stage, with the fake memories left empty; the top's has the
+       partition GDS of its revision merged in
+   * - netlist (``LEVEL.v``)
+     - the routed database's netlist, scan chains stitched, the copies as instances at
+       the top
+   * - LEF (``LEVEL.lef``)
+     - an abstract of the routed database with its occupied layers blocked, written in
+       the slow corner's session
+   * - Liberty (``LEVEL_slow.lib``, ``_fast``, ``_typical``)
+     - one file a corner, each written in a session that loads that corner alone, with the
+       routed database's extraction read into the timer and the constraints read without
+       ``set_driving_cell``; the top's are written with the partitions as their views of
+       the same corner
+   * - SPEF (``LEVEL_SS.spef``, ``_TT``, ``_FF``)
+     - the parasitics of the level's whole sign-off run
+   * - SDC (``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``)
+     - the level's constraints read on the final database in that mode and written out
+       again, so that port delays, case analysis and derates stand as values and no file
+       of the sign-off command is sourced
 
 A Liberty view is written one corner a session because with several corners loaded every
 view took the slow corner's clock-to-output, which hides hold misses at the parent.
 ``set_driving_cell`` is left out because the timing model would count the driver of the
-clock port into every arc.
-
-The committed constraints of both levels take the mean clock arrival from a procedure that
-the sign-off command installs, and their mode from the environment, so they do not stand
-alone. The SDC that the flow's final stage writes from its database holds the flow's own
-mode, with ``scan_en`` free. Until the make targets write them, these views are missing
-from the hand-off: the top's LEF and Liberty views, the partition's SPEF, and an SDC of
-each level for ``func`` and for ``scan_shift`` written from the final database. The
-B-stepping's views do not exist yet. They are to be written in the same way from the
-databases that the ECO rounds leave, and the LEF abstract stays that of the base.
+clock port into every arc. The extraction is read into the timer because without it the
+model left the partition tree's wires out of its clock insertion, by about 50 ps at the
+slow corner (run record "Clock at the partition boundary"). The B-stepping's LEF is written
+from its own database and equals the base's in outline and pins.
 
 Estimates
 ---------
@@ -445,7 +439,8 @@ them is an estimate:
 
 * the setup and hold slack of both levels and of the flat timing, because paths into and
   out of the macros are timed with their typical views
-* the power of both levels (168.8 mW and 32.9 mW), which uses the macros' power budgets
+* the power of both levels (169.1 mW and 32.9 mW at 770 MHz, 174.3 mW and 34.0 mW at 800 MHz),
+  which uses the macros' power budgets
 * the static IR drop of both levels, which rests on that power
 
 The pin positions, chain lengths and feed points do not depend on the macros' views.

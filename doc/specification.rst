@@ -21,6 +21,12 @@ selects"), after both levels were routed and signed off at the base period. A la
 of the RTL needs a reason from a report, a review finding or a failing test, and the
 B-stepping changes no logic.
 
+The base routed databases of both levels are built by the RTL, constraints and flow scripts
+of commit f67539d ("Record the partition's first B-stepping round and count the top's
+disturbance against its rebuilt base"), from which the clean sign-off run of both revisions
+was made (run record "Clean sign-off run of both revisions"). They stay as they are, so
+that ``make`` rebuilds the same base, and the B-stepping is a stage on them.
+
 Levels and units
 ----------------
 
