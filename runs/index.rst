@@ -225,6 +225,24 @@ the macros' typical-only views is an estimate.
      - n/a
      - n/a
      - n/a
+   * - B-stepping top round 1
+     - top at 1.250 ns against the B-stepping partition
+     - GDS and sign-off (frozen refused, pending)
+     - 50.7
+     - 0
+     - 10.7
+     - 0
+     - 0
+     - 0 cells touched, L at 53.35%
+   * - clean sign-off run
+     - both revisions of both levels, commit f67539d
+     - GDS, sign-off of four configurations, own checks, hand-off views
+     - base 61.2 / 99.7, B 39.2 / 50.7 (partition / top)
+     - 0
+     - base 11.4 / 10.7, B 11.4 / 10.7
+     - 0
+     - 0
+     - partition 53.5%, L at 53.35%
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -245,3 +263,5 @@ both the router's checker and the kit's deck.
    2026-12-23-boundary-clock
    2026-12-23-eco-partition-round1
    2026-12-23-model-studies
+   2026-12-23-eco-top-round1
+   2026-12-23-clean-signoff

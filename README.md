@@ -13,51 +13,86 @@ the top `pdcch_blind_decoder` with eight 256x64 CORESET banks, and the hardened 
 
 ## Status
 
-The base revision (770 MHz, 1.299 ns) is routed to GDS at both levels, and each level's
-whole sign-off run gives **SIGNOFF PASS**, as do the project's own checks (flat timing
-across the hierarchy, scan shift through every chain of the routed netlists, four-state
-simulation after reset, clock report, SLVT share). The B-stepping revision (800 MHz by
-timing ECO) has not been started, so the block as a whole is **not signed off**: it is
-delivered in two revisions and only the first exists. RTL freeze is declared at commit
-`0145e60` (see the specification). Figures that rest on the macros'
-typical-only views (timing, power, IR drop) are estimates.
+Both revisions are routed to GDS at both levels: the base (770 MHz, 1.299 ns) and the
+B-stepping (800 MHz, 1.250 ns), which timing-ECO rounds make from the base's routed
+databases with no logic change. In the clean run of commit `f67539d` (run record "Clean
+sign-off run of both revisions"), `make signoff` built everything from an empty `build/`,
+and the sign-off command gave **SIGNOFF PASS** on three of the four configurations. The
+fourth, the B-stepping top, fails only the `frozen` check and the disturbance goal built on
+it: its ECO round found no path under its margin and changed no cell, so its layout equals
+the base's, which the check refuses to compare. Both items stand in `signoff/pending` as
+`tool:` rows, with `make eco-disturbance` (0 cells touched) and the round's equivalence to
+the base standing in. The release bars (`signoff run --release`) passed on the base and
+B-stepping partitions and on the base top, and were not run on the B-stepping top, whose open
+items they would not admit.
+
+The project's own checks pass on both revisions (four-state simulation after reset, scan
+shift through all 4 + 20 chains of the routed netlists, flat timing at both corners in both
+modes, clock report, SLVT share, equivalence of each ECO round, disturbance count), except
+the targets check of the routed databases, which fails on utilization at both levels and
+stands as a listed miss in `signoff/pending`. Figures that rest on the macros' typical-only
+views (timing through them, power, IR drop) are estimates.
+
+**Release 1.0** is declared as the clean run of commit `f67539d`, with the remaining misses
+listed in `signoff/pending`. The block is **not signed off**: the B-stepping top has open
+sign-off items, and the routed utilization of both levels misses the specification's 52%.
+
+RTL freeze is declared at commit `0145e60`. The base routed databases are built by the RTL,
+constraints and flow scripts of commit `f67539d`; they stay as they are, and the B-stepping
+is a scripted stage on them (`eco/`).
 
 ## Targets and results
 
-Figures from the whole sign-off runs recorded in `runs/signoff.csv` and the run records
-"Clock tree, routing and sign-off of the partition" and "Clock tree, routing and sign-off
-of the top", with the flow at commit `1a6d1a9`. The top's layout was built from the RTL
-at `0145e60`. The partition's layout was synthesized just before that commit, which only
-rewrote how the partial sums are written, and the sign-off `rtl` check proves the routed
-partition equal to the RTL at `0145e60`; `make signoff` rebuilds it from that RTL.
+Base figures from the whole sign-off runs and own checks of the clean run at `f67539d`
+(recorded in `runs/signoff.csv`); B-stepping figures from the same run. "Partition" is one
+copy of `polar_list_decoder`, "top" is `pdcch_blind_decoder` with the four copies as hardened
+blocks.
 
-| target | limit | partition | top | run |
-|---|---|---|---|---|
-| setup at SS, base period 1.299 ns | slack >= 0 | +61.2 ps | +118.0 ps | sign-off |
-| hold at SS and FF | slack >= 0 | +11.4 ps | +9.9 ps | sign-off |
-| flat timing across the hierarchy | slack >= 0 | | setup +70.5 ps (SS), hold +10.0 ps (FF), both modes | `make flat-timing` |
-| core period after ECO, 1.250 ns | slack >= 0 | not run | not run | |
-| SLVT share | at most 35% (25% at base) | 2.9% | 4.4% | sign-off, `make vt-share` |
-| utilization | 52% | 53.5% routed (52.0% placed) | 53.3% routed (52.4% placed) over the L | run records |
-| static IR drop | 1.5% per level | 1.10% | 1.13% | sign-off |
-| clock skew | | 17.8 ps | 29.1 ps | sign-off |
-| decode cycles, 512-bit candidate | at most 2,400 | 2,008 | | testbench, `bench_decode_cycles` |
-| cycles per candidate, sustained | at most 600 | | 447 | testbench, `bench_cycles_per_candidate` |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | sign-off |
-| DRC, LVS, routing | clean | clean | clean | sign-off |
-| cells after synthesis | 1.5 x 48,000 / 32,000 | 24,268 | 16,920 | sign-off `size` |
+| target | limit | base partition | base top | B partition | B top | run |
+|---|---|---|---|---|---|---|
+| clock period | 1.299 ns base, 1.250 ns B | 1.299 | 1.299 | 1.250 | 1.250 | sign-off `period_ns` |
+| setup at SS | slack >= 0 | +61.2 ps | +99.7 ps | +39.2 ps | +50.7 ps | sign-off |
+| hold at FF | slack >= 0 | +11.4 ps | +10.7 ps | +11.4 ps | +10.7 ps | sign-off |
+| flat timing across the hierarchy, both modes | slack >= 0 | | setup +70.5 ps (SS), hold +10.7 ps (FF) | | setup +36.6 ps (SS), hold +10.7 ps (FF) | `make flat-timing`, `make flat-timing-b` |
+| clock report (skew, partition insertion, crossings) | within 30 ps | passes | passes | | passes | `make clock-report`, `make clock-report-b` |
+| SLVT share | at most 25% base, 35% B | 2.9% | 4.7% | 2.9% | 4.7% | `make vt-share`, `make vt-share-b` |
+| cells touched by the ECO | at most 6% | | | 15 of 27,817 (0.05%) | 0 of 30,313 | `make eco-disturbance` |
+| static IR drop | 1.5% per level | 1.10% | 1.13% | 1.14% | 1.17% | sign-off |
+| power at the workload | | 32.9 mW | 169.1 mW | 34.0 mW | 174.3 mW | sign-off (estimate) |
+| utilization, routed | 52% | 53.5% (52.0% placed) | 53.35% over the L (52.4% placed) | 53.5% | 53.35% | routed targets check (listed miss) |
+| die area | 11,100 to 11,250 / 138,000 to 139,000 um2 | 11,223 | 138,831 | 11,223 | 138,831 | sign-off goal |
+| clock skew at the registers | | 17.8 ps | 28.3 ps | 17.8 ps | 28.3 ps | sign-off |
+| decode cycles, 512-bit candidate | at most 2,400 | 2,008 | | 2,008 | | testbench `bench_decode_cycles` |
+| cycles per candidate, sustained | at most 600 | | 447 | | 447 | testbench `bench_cycles_per_candidate` |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 28, 18 | 27, 18 | 28, 18 | 27, 18 | sign-off `mutants` |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off |
+| equivalence | proved | RTL and placed, routed | routed | round 1 to base | round 1 to base | sign-off `equiv`, `rtl`; `make equiv-place`, `make equiv-b` |
+
+The mission figures of the requirements (about 112,000 cells and 44 SRAM macros) were
+estimated at a list size of 8. The list size was set to 5 by the plan's rule, within the
+accepted range of 4 to 8 and nearest 24,000 cells at the first synthesis (run record "List
+size from the first synthesis"). The block as built has 8 + 4 x (5 + 1) = 32 macros,
+113,677 cells after synthesis (4 x 24,268 + 16,635, sign-off `all_levels_cells`) and
+141,581 placed and routed cells (4 x 27,817 + 30,313) in the clean run.
 
 ## Open items
 
-- The equivalence checker ends without a decision on the placed partition at list size 5
-  (it proved list size 4 in 13 s). It stays in CI as a listed miss (`tests/ci_misses.txt`);
-  the sign-off command's `rtl` and `equiv` checks prove both routed levels equal to the RTL.
-- The decode-cycle count in a result header depends on which list path matches, by up to
-  `LIST_SIZE` - 1 cycles (design review case 21).
-- The partitions' registers are clocked 38 to 43 ps after the top registers beside them at
-  SS; nothing fails on it, and the partition clock pins should be tapped earlier.
-- The reference model's LLR-width and false-alarm studies ran at a list of 8, not 5.
-- The 800 MHz B-stepping ECO, its sign-off configuration and the second GDS set.
+- The routed utilization of both levels is above the specification's 52% (53.5% in the
+  partition, 53.35% over the L): the outlines were sized at 52% from the first placement,
+  frozen as die-area goals, and the clock trees and hold repair add the rest. Both stand in
+  `signoff/pending`.
+- Design review case 22: the three-bit slot indexes of the five-entry path arrays can read
+  past the end in states that should be unreachable; no proof or assertion shows that yet.
+- Nine surviving mutants (four in the partition, five at the top) are listed in the mutant
+  run record as changes that no port can show; the sign-off command's own proof of them
+  timed out, so that rests on reading the RTL.
+- A list of 5 needs 0.15 to 0.25 dB more than a list of 8 for the same block error rate
+  (run record "Reference model studies at list size 5"); no limit is set on it.
+- The top testbench checks the decode-cycle maximum exactly only while the DCI output is
+  always ready, and a lower bound under back-pressure.
+- `duplicates` lists the four partition instances in the top RTL, shared lines of the two
+  levels' clock hooks and of the two four-state benches, and repeated fault targets in
+  `tests/checks.mk`; they are left as they are.
 
 ## Building and testing
 
@@ -67,7 +102,12 @@ router, simulator and equivalence tools (versions, and which tool runs each step
 which is the project's sign-off: only its SIGNOFF PASS signs a level off.
 
     make ci              # the test command: model, documents, function checks, placement, equivalence, early checks
-    make signoff         # both levels from a clean checkout to GDS, sign-off, and the project's own checks
+    make signoff         # both revisions of both levels to GDS, sign-off, own checks and hand-off views
+    make release         # the sign-off command's release bars on all four configurations
+    make eco-partition   # the B-stepping rounds of the partition (eco-top for the top)
+    make handoff         # GDS, LEF, Liberty, netlist, SPEF and SDC of each level and revision
+    make own-check-faults # each own check on a damaged input, which must fail
+    make studies         # the reference model's studies
     make place           # partition through placement
     make final views     # partition to GDS and its views for the top
     make top-final       # top to GDS with the partitions merged
@@ -86,6 +126,7 @@ and is never committed.
 | `model/` | bit-exact reference model, transmitter, studies and the vector generator |
 | `tests/` | test vectors (`cases/`), the CI driver and the project's own checks |
 | `constraints/` | SDC of both levels, by mode |
+| `eco/` | the B-stepping: period patches, round scripts and the disturbance count |
 | `flow/` | flow settings and the floorplan, pin, macro, grid and clock scripts of each level |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
