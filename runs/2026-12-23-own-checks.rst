@@ -152,15 +152,18 @@ undamaged input passed, apart from the flat clock report and the routed targets 
    * - top targets, routed
      - a 10 um M5 jumper across ``u_decoder0``
      - ``crosses u_decoder0 on M5``
+   * - ECO disturbance count, added once the B-stepping existed
+     - every fourteenth standard cell of the B-stepping partition moved one site (2,001 cells)
+     - ``disturbed 2001 of 27817 cells, 7.19% (OVER 6%)``
 
 A missing database also fails both targets checks (``missing .../6_final.odb``).
 
 Not checked
 -----------
 
-The sign-off command's fault check was not run, so the fault entries built from these
-patches and scripts are untested there. The top's scan shift and its four-state testbench
-were not run on a damaged input, the notch check of the routed top was not seen to fail, and
-the ECO disturbance count had no check to run. ``make check-floorplan`` and ``make scan-test``
+Four fault entries of these (four-state, SLVT share, the placed partition's targets and the
+top's orientation) were later run by the sign-off command's ``faults`` check and pass there
+(run record "Clean sign-off run of both revisions"). The top's scan shift and its four-state testbench
+were not run on a damaged input, and the notch check of the routed top was not seen to fail. ``make check-floorplan`` and ``make scan-test``
 place the partition again before they check, so the placed database was checked with
 ``make check-placed`` instead, which reads it as it stands.

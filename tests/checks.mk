@@ -64,7 +64,7 @@ fault_work := $(CURDIR)/build/faults
 fault_top_level ?= $(top_level)
 fault_partition_level ?= $(partition_level)
 expect_failure := tests/faults/expect_failure.sh
-own_check_faults := flat-timing four-state scan-shift vt-share clock-report clock-crossing check-placed check-routed top-check top-check-routed
+own_check_faults := flat-timing four-state scan-shift vt-share clock-report clock-crossing check-placed check-routed top-check top-check-routed eco-disturbance
 
 .PHONY: own-check-faults $(addprefix fault-,$(own_check_faults))
 
@@ -174,3 +174,12 @@ fault-top-check-routed:
 	$(expect_failure) $(fault_work)/top_check_routed.log 'crosses u_decoder0 on M5' \
 		$(check_make) top-check-routed top_check_database=$(fault_work)/top_check_routed/6_final.odb \
 		top_check_logs=$(fault_work)/top_check_routed/logs
+
+fault-eco-disturbance:
+	rm -rf $(fault_work)/eco_disturbance
+	mkdir -p $(fault_work)/eco_disturbance
+	cp $(partition_b)/final.def $(fault_work)/eco_disturbance/final.def
+	$(PYTHON) tests/faults/move_cells.py $(fault_work)/eco_disturbance/final.def
+	$(expect_failure) $(fault_work)/eco_disturbance.log 'OVER 6%' \
+		$(PYTHON) eco/disturbance.py $(partition_final)/final.def $(fault_work)/eco_disturbance/final.def \
+		--name $(partition)
