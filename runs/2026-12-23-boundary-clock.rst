@@ -276,7 +276,6 @@ and hold +10.7 ps at FF, in both modes.
 Not run
 -------
 
-The views that the project builds were not changed, so the top's sign-off still reads the
-partition's insertion without wires. The top against views with wires was not signed off, nor
-timed flat with sign-off's extraction, and no whole sign-off run was made. The period of
-1.250 ns was not timed.
+The three passes and the experiment were timed with ``--only timing`` alone. The adopted
+version's whole sign-off run, at both periods, is in the run record "Clean sign-off run of
+both revisions".
