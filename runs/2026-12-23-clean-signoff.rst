@@ -22,7 +22,12 @@ Verdicts
 for all four configurations. The B-stepping top fails ``frozen`` with "frozen.start is the
 final layout itself": its round changed no cell (record "B-stepping, top round 1"), so its
 DEF equals the base's, and the disturbance goal then has no figure. Both items now stand in
-the pending list as ``tool:`` rows.
+the pending list as ``tool:`` rows. A whole run of the B-stepping top on the same build, with
+those rows in the pending list, gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pdcch_blind_decoder_b (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
 
 Release bars (``signoff run --release``, four threads each):
 

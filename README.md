@@ -22,7 +22,8 @@ fourth, the B-stepping top, fails only the `frozen` check and the disturbance go
 it: its ECO round found no path under its margin and changed no cell, so its layout equals
 the base's, which the check refuses to compare. Both items stand in `signoff/pending` as
 `tool:` rows, with `make eco-disturbance` (0 cells touched) and the round's equivalence to
-the base standing in. The release bars (`signoff run --release`) passed on the base and
+the base standing in; with them a whole run of the B-stepping top gives **SIGNOFF OPEN**
+(29 passed, open: frozen, goals). The release bars (`signoff run --release`) passed on the base and
 B-stepping partitions and on the base top, and were not run on the B-stepping top, whose open
 items they would not admit.
 
