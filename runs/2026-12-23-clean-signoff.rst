@@ -122,6 +122,7 @@ boundary"). The partition's layout is the same, cell for cell, as before.
 Not run
 -------
 
-The release bars were not run on the B-stepping top, which has open items and cannot pass
-them. The four-state simulation runs on the RTL, which both revisions share, not on the
+The release run of the B-stepping top failed ``frozen`` 30 s in (the release bars admit no
+open item) and was stopped unfinished after an hour, so its other checks were not judged in
+that run. The four-state simulation runs on the RTL, which both revisions share, not on the
 routed netlists. The CI run of the same commit passed separately (12 steps, 15 min).

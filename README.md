@@ -24,8 +24,9 @@ the base's, which the check refuses to compare. Both items stand in `signoff/pen
 `tool:` rows, with `make eco-disturbance` (0 cells touched) and the round's equivalence to
 the base standing in; with them a whole run of the B-stepping top gives **SIGNOFF OPEN**
 (29 passed, open: frozen, goals). The release bars (`signoff run --release`) passed on the base and
-B-stepping partitions and on the base top, and were not run on the B-stepping top, whose open
-items they would not admit.
+B-stepping partitions and on the base top. On the B-stepping top the release run failed
+`frozen` at once, as the release bars admit no open item, and it was stopped unfinished at
+the end of the session.
 
 The project's own checks pass on both revisions (four-state simulation after reset, scan
 shift through all 4 + 20 chains of the routed netlists, flat timing at both corners in both
