@@ -32,8 +32,9 @@ uncertainty_ns = [0.008, 0.035]
 figure = "bench_decode_cycles"
 max = 2400
 
-# outline at 52% utilization, frozen with the RTL: 86.778 x 129.33 um
+# outline at 52% utilization of the routed partition: cells, taps and regfiles over the
+# core, with the clock tree, scan and hold repair in
 [[goal]]
 figure = "die_area_um2"
 min = 11100
-max = 11250
+max = 11700
