@@ -180,11 +180,12 @@ dict for {chain entry} $chains {
 global_connect
 
 # chains through partitions
-# each of these ports must reach one partition pin of the same name through buffers alone
+# each of these ports must reach one partition pin of the same name through buffers alone, or
+# the inverter pairs that timing-driven placement may put in for them
 proc through_buffers {iterm direction} {
     while {1} {
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             return $iterm
         }
         set pin [expr {$direction eq "down" ? "Y" : "A"}]

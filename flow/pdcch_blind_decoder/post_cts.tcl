@@ -404,6 +404,9 @@ estimate_parasitics -placement
 repair_design
 
 # repair and legalization
+source [file join [file dirname [file dirname [info script]]] common scan_order.tcl]
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
