@@ -52,6 +52,17 @@ foreach mode $modes {
     set hold_total [total_negative_slack -min]
     puts $summary [format "%-11s %-6s %10s %12s %10s %12s %13d" $mode $corner \
         [figure $setup_worst] [figure $setup_total] [figure $hold_worst] [figure $hold_total] $unconstrained]
+
+    # hold at the registers and regfiles inside the copies, against the partition's own sign-off,
+    # which sets the partition's repair margin
+    set inside {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 50] {
+        if {[string match u_decoder*/* [get_full_name [get_property $path endpoint]]]} {
+            lappend inside [get_property $path slack]
+        }
+    }
+    set inside_worst [expr {[llength $inside] ? [format %.1f [tcl::mathfunc::min {*}$inside]] : "over 50"}]
+    puts $summary [format "  %-9s %-6s hold WNS inside the partition copies %s" $mode $corner $inside_worst]
     flush $summary
 
     # setup is signed off at the slow corner, hold at both
