@@ -127,6 +127,12 @@ clean-partition:
 include eco/eco.mk
 include flow/handoff.mk
 
+# hold buffers of both routed levels by the class of the endpoints that they serve
+.PHONY: hold-report
+hold-report: $(partition_results)/6_final.odb $(top_results)/6_final.odb
+	REPORT_STAGE=6_final $(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_report
+	REPORT_STAGE=6_final $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_report
+
 # small copies of the placed pictures for the records; PIL comes with the system's Python
 pictures: partition-picture partition-routed-picture top-picture
 	mkdir -p runs/pictures
@@ -135,9 +141,10 @@ pictures: partition-picture partition-routed-picture top-picture
 	/usr/bin/python3 flow/common/small_picture.py $(top_work)/$(top)_placed.png runs/pictures/$(top)_placed.png 560
 
 include tools/four_state.mk
+include tools/bench.mk
 include tools/timing.mk
 
-.PHONY: four-state flat-timing flat-timing-placed clock-report vt-share
+.PHONY: four-state slot-index-check flat-timing flat-timing-placed clock-report vt-share
 
 # four-state simulation of both levels, with no control output unknown after reset
 clock_gate_model := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -147,6 +154,36 @@ four_state_top_files ?= tests/four_state/top.f
 four-state:
 	$(four_state_sim) -f $(four_state_partition_files) --top partition_tb
 	$(four_state_sim) -f $(four_state_top_files) --top top_tb
+
+# both testbenches with the slot index checker bound into every decoder, one run for each plusargs
+# entry of the level's design description, or the single run that index_check_run gives
+index_check_levels ?= $(partition) $(top)
+index_check_run ?=
+index_check_work := build/index_check
+bench_files := import json, sys; design = json.load(open(sys.argv[1])); print(*design["files"], *design["bench"]["files"])
+bench_runs := import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["plusargs"], sep="\n")
+
+slot-index-check:
+	status=0; \
+	for level in $(index_check_levels); do \
+		mkdir -p $(index_check_work)/$$level; \
+		files=$$($(PYTHON) -c '$(bench_files)' designs/$$level.json) || exit 1; \
+		runs=$$($(PYTHON) -c '$(bench_runs)' designs/$$level.json) || exit 1; \
+		[ -z "$(index_check_run)" ] || runs="$(index_check_run)"; \
+		while read -r run; do \
+			log=$(index_check_work)/$$level/$$(echo "$${run#+}" | tr -c 'a-z0-9\n' _).log; \
+			if $(bench_sim) $$files tb/slot_index_checker.sv --top $${level}_tb $$run >$$log 2>&1 \
+				&& [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+				echo "PASS $$level $$run"; \
+			else \
+				echo "FAIL $$level $$run, log $$log"; \
+				grep -m 3 "past the last of" $$log; \
+				tail -n 2 $$log; \
+				status=1; \
+			fi; \
+		done <<< "$$runs"; \
+	done; \
+	exit $$status
 
 # flat timing across both levels, one session a corner, from the netlists and parasitics that
 # sign-off writes for each level

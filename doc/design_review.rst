@@ -214,12 +214,16 @@ run records are named by their titles.
        language leaves the result unknown. Found by the equivalence checker's warning on
        the reference, which at list size 4 had exact two-bit indexes.
      - minor
-     - Not fixed at freeze. The slot counter wraps at ``LIST_SIZE`` - 1 and holders are
-       written only with path numbers, so the reads past the end should lie in states that
-       are never reached, but no proof or assertion shows that yet. Both equivalence proofs
-       read those values as don't-care, as the sign-off command's does.
-     - none yet; the placed partition's equivalence proof (run record "Equivalence of the
-       placed partition and of ECO rounds") rests on it
+     - No RTL change. The testbench checker ``slot_index_checker`` is bound into every
+       ``survivor_control`` and ``result_builder`` and fails the run with ``$error`` when a
+       holder, a stage pointer or the result slot is ``LIST_SIZE`` or more in a cycle in which
+       its read is used. Both equivalence proofs still read the values past the end as
+       don't-care, as the sign-off command's does. The checker shows that no testbench run
+       uses them, which is not a proof for every input. It runs in the simulator beside the
+       sign-off command's bench, whose rules keep a testbench out of the design's internals.
+     - every run of the partition and top testbenches with the checker bound in (``make
+       slot-index-check``); the partition's sign-off fault ``late_slot_wrap``, in which the
+       result scan wraps one slot late and the checker reports slot 5 in run test=lists
 
 One review also noted that a list size other than 8 changes the macro count. The design
 keeps one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros, which

@@ -56,6 +56,12 @@ command = "make four-state"
 says = "unknown control output: cand_ready"
 
 [[fault]]
+name = "late_slot_wrap"
+patch = "tests/faults/late_slot_wrap.patch"
+command = "make slot-index-check index_check_levels=polar_list_decoder index_check_run=+test=lists"
+says = "u_result.u_slot_check: slot = 5"
+
+[[fault]]
 name = "slvt_cells"
 build = "make fault-database fault_script=tests/faults/slvt_swap.tcl fault_database=build/polar_list_decoder/results/asap7/polar_list_decoder/base/6_final.odb"
 command = "make vt-share vt_databases=build/polar_list_decoder/results/asap7/polar_list_decoder/base/6_final.odb"
