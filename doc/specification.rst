@@ -727,67 +727,76 @@ Floorplan
 ---------
 
 Utilization is the area of standard cells and taps, fill and decap excluded, plus
-macros, over the core area. At the top the partitions count as macros and the core is the
-L itself. A script of the project measures it, because the sign-off figure uses the
-bounding box. The outlines below were sized from the trial placement. At RTL freeze they are
-to enter the locked limits as a die-area goal (86.778 x 129.33 um for the partition, a
-372.6 um square less its 186.3 um notch for the top); the limits in the repository do not
-hold that goal yet.
+macros, over the core area. At the top the partitions count as macros at their die area and
+the core is the L itself. A script of the project measures it on the routed database of each
+revision, because the sign-off figure uses the bounding box, and requires 52% within half a
+point at both levels. The limits hold each outline as a band of die area (11,100 to
+11,700 um2 for the partition, 138,000 to 148,000 um2 for the top's bounding box).
+
+Both outlines are sized from routed databases, with the cell areas of the table measured on
+the first outlines. The first outlines were sized from the trial
+placement and came out at 53.5% and 53.35% once routed. Part of that growth had causes that
+were removed: the router's crosstalk buffering of nets into and over blocks, which no limit
+asks for (5,887 buffers at the top), scan chains stitched before the tree existed, whose
+neighbours on different clock leaves took 598 hold buffers in the partition and 1,162 at the
+top, and hold margins set without a measured gap. What remains is mostly hold padding on the
+regfile and bank inputs and on the crossings from the configuration registers, which the
+macro models and the 20 ps limit between the clocks call for (run record "Routed utilization
+at both levels").
 
 .. list-table:: sizes
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - partition cells and taps at placement (26,373 cells, 1,690 taps)
-     - 4,142.5
-   * - partition macros, 5 x 8.36 x 28.0 + 8.36 x 33.6
+   * - partition cells and taps, routed (27,216 cells, 1,690 taps)
+     - 4,260.6
+   * - partition regfiles, 5 x 8.36 x 28.0 + 8.36 x 33.6
      - 1,451.3
    * - partition core needed at 52%
-     - 10,757
-   * - partition core as drawn, 84.618 x 127.17 um (52.0%)
-     - 10,760.9
-   * - partition die, 86.778 x 129.33 um
-     - 11,223.0
-   * - top cells and taps at placement (19,297 cells, 8,513 taps)
-     - 3,440.5
+     - 10,984
+   * - partition core as drawn, 86.4 x 127.17 um (52.05% once routed again)
+     - 10,987.5
+   * - partition die, 88.56 x 129.33 um
+     - 11,453.5
+   * - top cells and taps, routed (22,768 cells, 8,513 taps)
+     - 3,762.3
    * - top banks, 8 x 16.72 x 42.0
      - 5,617.9
-   * - partitions, 4 x 11,223.0
-     - 44,892.0
+   * - partitions, 4 x 11,453.5
+     - 45,814.0
    * - L needed at 52%
-     - 103,751
-   * - L as drawn, core of the 372.6 um square less the notch, its 1.08 um keep-out counted as core (52.4%)
-     - 102,919.3
+     - 106,143
+   * - L as drawn, three quarters of the 375.84 um square core (52.10% once routed again)
+     - 105,942
 
-Both outlines are drawn for 52%. The partition's placement must stay between 40% and
-52%, and the top's within a point of 52% over the L, or the outline is drawn again.
-
-The partition's core is 1,567 sites by 471 rows, with 1.08 um from die to core on every
-side. The top's L is a 372.6 um square with its northeast 186.3 x 186.3 um notched out for
-the LDPC decoder's input buffers, which belong to a neighbouring block. No cell stands
-within 1.08 um of the notch, so that the rows beside it still meet whole M5 straps.
+The partition's core is 1,600 sites by 471 rows, with 1.08 um from die to core on every
+side. Only its width changed from the first outline (1,567 sites), so the regfile columns,
+the pin edge and the heights at the top stay as they were. The top's L is a 378 um square
+with its northeast 189 x 189 um notched out for the LDPC decoder's input buffers, which
+belong to a neighbouring block. No cell stands within 1.08 um of the notch, so that the rows
+beside it still meet whole M5 straps. The L's core is three quarters of the core square,
+because the notch's keep-out counts as core.
 
 .. list-table:: regions of the top (um, origin at the southwest corner)
    :header-rows: 1
 
    * - region
      - contents
-   * - corner quadrant, x 0 to 186.3, y 0 to 186.3
+   * - corner quadrant, x 0 to 189, y 0 to 189
      - a strip of 27 um by the west edge for the ingest, the eight banks in two columns
        east of it, the rest of the top's logic, placed without fences
-   * - west arm, x 0 to 186.3, y 186.3 to 372.6
-     - ``u_decoder0`` and ``u_decoder1`` side by side in R0 from y 186.3, ``u_decoder1``
+   * - west arm, x 0 to 189, y 189 to 378
+     - ``u_decoder0`` and ``u_decoder1`` side by side in R0 from y 189, ``u_decoder1``
        at least 1.08 um from the notch, pins on their south edges
-   * - south arm, x 186.3 to 372.6, y 0 to 186.3
-     - ``u_decoder2`` and ``u_decoder3`` side by side in MX from y 41.85 to 171.18,
+   * - south arm, x 189 to 378, y 0 to 189
+     - ``u_decoder2`` and ``u_decoder3`` side by side in MX from y 44.55 to 173.88,
        ``u_decoder3`` against the core's east edge, pins on their north edges, below a
        strip of 15.12 um (14.04 um usable beside the notch's keep-out) that leads west to the corner quadrant
 
-The channel between the two copies of an arm is 5.4 um (5.43 um once the copies are
-snapped to their pin tracks), within the 12 um limit. Two copies and the channel take
-2 x 86.778 + 5.4 = 178.96 um of the 184.14 um that an arm leaves between the core edge
-and the notch clearance. The channels are blocked for cells, because they are too narrow
+The channel between the two copies of an arm is 5.4 um, within the 12 um limit. Two copies
+and the channel take 2 x 88.56 + 5.4 = 182.52 um of the 186.84 um that an arm leaves between
+the core edge and the notch clearance. The channels are blocked for cells, because they are too narrow
 for tapped rows, and the top crosses a partition only on M7.
 
 The banks stand in two columns of four, 1.2 um apart in each column, from y 1.2 to
@@ -826,7 +835,7 @@ Inside a partition the path memories stand in two mirrored columns at the north 
 the east and west edges, three on the west and two on the east, 28.08 um apart, with their
 pins facing the centre. The channel LLR buffer stands on the south edge just east of the
 centre, by the pins, and the rest of the logic is placed between them. All 145 partition
-pins are on the south edge, which is 86.778 um long. The candidate stream takes 14% to 44%
+pins are on the south edge, which is 88.56 um long. The candidate stream takes 14% to 44%
 of its width, clock, reset and scan take 45.5% to 50%, and the result stream takes 62% to
 94%, east of the channel buffer.
 

@@ -188,15 +188,21 @@ foreach inst [$block getInsts] {
 }
 
 # utilization of cells, taps and macros, fill and decap excluded
-# below 40% the core is larger than the clock tree and repair can fill
+# the routed database must sit at 52% within half a point; a placement, which the tree and the
+# repairs only add to, must not be above that band already
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {$utilization > 52.0 || $utilization < 40.0} {
-    lappend failures [format "utilization %.1f%% outside 40 to 52%%" $utilization]
+set utilization_target 52.0
+set utilization_tolerance 0.5
+if {$stage eq "6_final" && abs($utilization - $utilization_target) > $utilization_tolerance} {
+    lappend failures [format "utilization %.2f%% is not %.1f%% within %.1f points" $utilization $utilization_target $utilization_tolerance]
+}
+if {$stage ne "6_final" && $utilization > $utilization_target + $utilization_tolerance} {
+    lappend failures [format "utilization %.2f%% at placement is above %.1f%%" $utilization [expr {$utilization_target + $utilization_tolerance}]]
 }
 
 puts "stage $stage"
-puts [format "utilization %.1f%% (cells and taps %.1f um2, macros %.1f um2, core %.1f um2), %d macros, %d scan flops" \
+puts [format "utilization %.2f%% (cells and taps %.1f um2, macros %.1f um2, core %.1f um2), %d macros, %d scan flops" \
     $utilization $cell_area $macro_area $core_area [llength $macros] $scan_flops]
 if {$routed_nets} {
     puts "$routed_nets routed signal nets, shapes by top layer: $layer_shapes"

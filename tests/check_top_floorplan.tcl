@@ -318,16 +318,21 @@ set cut_width [expr {max(0, [$core xMax] - $middle_x)}]
 set cut_height [expr {max(0, [$core yMax] - $middle_y)}]
 set l_area [expr {[um [$core dx]] * [um [$core dy]] - [um $cut_width] * [um $cut_height]}]
 set utilization [expr {100.0 * ($cell_area + $partition_area + $bank_area) / $l_area}]
-# the outline is drawn for 52%; a point either way asks for a new outline
+# the routed database must sit at 52% within half a point; a placement, which the tree and the
+# repairs only add to, must not be above that band already
 set utilization_target 52.0
-set utilization_tolerance 1.0
+set utilization_tolerance 0.5
+set routed [expr {$routed_nets > 0}]
 dict set figures "core of the L" [format "%.1f um2" $l_area]
 dict set figures "cells and taps" [format "%.1f um2" $cell_area]
 dict set figures "partitions" [format "%.1f um2" $partition_area]
 dict set figures "banks" [format "%.1f um2" $bank_area]
 dict set figures "utilization over the L" [format "%.2f%%" $utilization]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+if {$routed && abs($utilization - $utilization_target) > $utilization_tolerance} {
     fail [format "utilization over the L is %.2f%%, not %.1f%% within %.1f points" $utilization $utilization_target $utilization_tolerance]
+}
+if {!$routed && $utilization > $utilization_target + $utilization_tolerance} {
+    fail [format "utilization over the L is %.2f%% at placement, above %.1f%%" $utilization [expr {$utilization_target + $utilization_tolerance}]]
 }
 
 # flow settings: layers

@@ -64,7 +64,8 @@ fault_work := $(CURDIR)/build/faults
 fault_top_level ?= $(top_level)
 fault_partition_level ?= $(partition_level)
 expect_failure := tests/faults/expect_failure.sh
-own_check_faults := flat-timing four-state scan-shift vt-share clock-report clock-crossing check-placed check-routed top-check top-check-routed eco-disturbance
+own_check_faults := flat-timing four-state scan-shift vt-share clock-report clock-crossing check-placed check-routed \
+	check-routed-utilization top-check top-check-routed top-check-routed-utilization eco-disturbance
 
 .PHONY: own-check-faults $(addprefix fault-,$(own_check_faults))
 
@@ -156,6 +157,16 @@ fault-check-routed:
 		$(check_make) check-routed partition_check_results=$(fault_work)/check_routed \
 		partition_check_logs=$(fault_work)/check_routed/logs
 
+fault-check-routed-utilization:
+	rm -rf $(fault_work)/check_routed_utilization
+	mkdir -p $(fault_work)/check_routed_utilization
+	cp $(partition_results)/6_final.odb $(partition_results)/6_final.sdc $(fault_work)/check_routed_utilization/
+	FAULT_AREA=120 $(check_make) fault-database fault_script=tests/faults/extra_cells.tcl \
+		fault_database=$(fault_work)/check_routed_utilization/6_final.odb
+	$(expect_failure) $(fault_work)/check_routed_utilization.log 'is not 52.0% within 0.5 points' \
+		$(check_make) check-routed partition_check_results=$(fault_work)/check_routed_utilization \
+		partition_check_logs=$(fault_work)/check_routed_utilization/logs
+
 fault-top-check:
 	rm -rf $(fault_work)/top_check
 	mkdir -p $(fault_work)/top_check
@@ -174,6 +185,16 @@ fault-top-check-routed:
 	$(expect_failure) $(fault_work)/top_check_routed.log 'crosses u_decoder0 on M5' \
 		$(check_make) top-check-routed top_check_database=$(fault_work)/top_check_routed/6_final.odb \
 		top_check_logs=$(fault_work)/top_check_routed/logs
+
+fault-top-check-routed-utilization:
+	rm -rf $(fault_work)/top_check_routed_utilization
+	mkdir -p $(fault_work)/top_check_routed_utilization
+	cp $(top_check_database) $(fault_work)/top_check_routed_utilization/6_final.odb
+	FAULT_AREA=1100 $(check_make) fault-database fault_script=tests/faults/extra_cells.tcl \
+		fault_database=$(fault_work)/top_check_routed_utilization/6_final.odb
+	$(expect_failure) $(fault_work)/top_check_routed_utilization.log 'not 52.0% within 0.5 points' \
+		$(check_make) top-check-routed top_check_database=$(fault_work)/top_check_routed_utilization/6_final.odb \
+		top_check_logs=$(fault_work)/top_check_routed_utilization/logs
 
 fault-eco-disturbance:
 	rm -rf $(fault_work)/eco_disturbance

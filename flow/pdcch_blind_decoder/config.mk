@@ -27,9 +27,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(bank_lib) $(PARTITION_VIEWS)/pola
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# a 372.6 um square, less the northeast quarter
-export DIE_AREA = 0 0 372.6 372.6
-export CORE_AREA = 1.08 1.08 371.52 371.52
+# a 378 um square, less the northeast quarter
+export DIE_AREA = 0 0 378.0 378.0
+export CORE_AREA = 1.08 1.08 376.92 376.92
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(top_dir)/pins.tcl
@@ -55,7 +55,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_FILE ?= $(SDC_FILE)
 export PRE_CTS_TCL = $(top_dir)/pre_cts.tcl
 export POST_CTS_TCL = $(top_dir)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# detailed routing took up to 4.1 ps of hold off the repair's aim, sign-off read up to 3.1 ps
+# less than the flow, and flat timing read the top's own endpoints no worse than sign-off did,
+# so the 7.2 ps are rounded up to 8
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # GDS, with the partition copies merged in

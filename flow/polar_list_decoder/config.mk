@@ -25,10 +25,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# 1567 sites by 471 rows, with 1.08 um from die to core on every side; sized from the first
-# placement at list size 5 (5,586 um2 of cells, taps and macros) for 52% utilization
-export DIE_AREA = 0 0 86.778 129.33
-export CORE_AREA = 1.08 1.08 85.698 128.25
+# 1600 sites by 471 rows, with 1.08 um from die to core on every side; sized from the routed
+# partition (5,712 um2 of cells, taps and regfiles) for 52% utilization
+export DIE_AREA = 0 0 88.56 129.33
+export CORE_AREA = 1.08 1.08 87.48 128.25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(partition_dir)/pins.tcl
@@ -50,6 +50,8 @@ include $(project_dir)/tools/router.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(partition_dir)/pre_cts.tcl
 export POST_CTS_TCL = $(partition_dir)/post_cts.tcl
-# hold inside the partition reads 4 to 6 ps worse in flat timing than alone, so 15 ps are kept
-export HOLD_SLACK_MARGIN = 15
+# detailed routing took up to 2.7 ps of hold off the repair's aim, sign-off read up to 0.9 ps
+# less than the flow, and flat timing read the copies' hold as the partition's own run did, so
+# the 3.6 ps are rounded up to 5
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
