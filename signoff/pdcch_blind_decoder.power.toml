@@ -105,6 +105,8 @@ sources.VDD = [
     ["M7", 360.824, 10.800],
     ["M7", 364.424, 10.800],
     ["M7", 368.024, 10.800],
+    ["M7", 371.624, 10.800],
+    ["M7", 375.224, 10.800],
     ["M7", 4.424, 54.000],
     ["M7", 8.024, 54.000],
     ["M7", 11.624, 54.000],
@@ -207,6 +209,8 @@ sources.VDD = [
     ["M7", 360.824, 54.000],
     ["M7", 364.424, 54.000],
     ["M7", 368.024, 54.000],
+    ["M7", 371.624, 54.000],
+    ["M7", 375.224, 54.000],
     ["M7", 4.424, 97.200],
     ["M7", 8.024, 97.200],
     ["M7", 11.624, 97.200],
@@ -309,6 +313,8 @@ sources.VDD = [
     ["M7", 360.824, 97.200],
     ["M7", 364.424, 97.200],
     ["M7", 368.024, 97.200],
+    ["M7", 371.624, 97.200],
+    ["M7", 375.224, 97.200],
     ["M7", 4.424, 140.400],
     ["M7", 8.024, 140.400],
     ["M7", 11.624, 140.400],
@@ -411,6 +417,8 @@ sources.VDD = [
     ["M7", 360.824, 140.400],
     ["M7", 364.424, 140.400],
     ["M7", 368.024, 140.400],
+    ["M7", 371.624, 140.400],
+    ["M7", 375.224, 140.400],
     ["M7", 4.424, 183.600],
     ["M7", 8.024, 183.600],
     ["M7", 11.624, 183.600],
@@ -513,6 +521,8 @@ sources.VDD = [
     ["M7", 360.824, 183.600],
     ["M7", 364.424, 183.600],
     ["M7", 368.024, 183.600],
+    ["M7", 371.624, 183.600],
+    ["M7", 375.224, 183.600],
     ["M7", 4.424, 226.800],
     ["M7", 8.024, 226.800],
     ["M7", 11.624, 226.800],
@@ -564,6 +574,7 @@ sources.VDD = [
     ["M7", 177.224, 226.800],
     ["M7", 180.824, 226.800],
     ["M7", 184.424, 226.800],
+    ["M7", 188.024, 226.800],
     ["M7", 4.424, 270.000],
     ["M7", 8.024, 270.000],
     ["M7", 11.624, 270.000],
@@ -615,6 +626,7 @@ sources.VDD = [
     ["M7", 177.224, 270.000],
     ["M7", 180.824, 270.000],
     ["M7", 184.424, 270.000],
+    ["M7", 188.024, 270.000],
     ["M7", 4.424, 313.200],
     ["M7", 8.024, 313.200],
     ["M7", 11.624, 313.200],
@@ -666,6 +678,7 @@ sources.VDD = [
     ["M7", 177.224, 313.200],
     ["M7", 180.824, 313.200],
     ["M7", 184.424, 313.200],
+    ["M7", 188.024, 313.200],
     ["M7", 4.424, 356.400],
     ["M7", 8.024, 356.400],
     ["M7", 11.624, 356.400],
@@ -716,7 +729,8 @@ sources.VDD = [
     ["M7", 173.624, 356.400],
     ["M7", 177.224, 356.400],
     ["M7", 180.824, 356.400],
-    ["M7", 184.424, 356.400]
+    ["M7", 184.424, 356.400],
+    ["M7", 188.024, 356.400]
 ]
 sources.VSS = [
     ["M7", 3.080, 32.400],
@@ -822,6 +836,7 @@ sources.VSS = [
     ["M7", 363.080, 32.400],
     ["M7", 366.680, 32.400],
     ["M7", 370.280, 32.400],
+    ["M7", 373.880, 32.400],
     ["M7", 3.080, 75.600],
     ["M7", 6.680, 75.600],
     ["M7", 10.280, 75.600],
@@ -925,6 +940,7 @@ sources.VSS = [
     ["M7", 363.080, 75.600],
     ["M7", 366.680, 75.600],
     ["M7", 370.280, 75.600],
+    ["M7", 373.880, 75.600],
     ["M7", 3.080, 118.800],
     ["M7", 6.680, 118.800],
     ["M7", 10.280, 118.800],
@@ -1028,6 +1044,7 @@ sources.VSS = [
     ["M7", 363.080, 118.800],
     ["M7", 366.680, 118.800],
     ["M7", 370.280, 118.800],
+    ["M7", 373.880, 118.800],
     ["M7", 3.080, 162.000],
     ["M7", 6.680, 162.000],
     ["M7", 10.280, 162.000],
@@ -1131,6 +1148,7 @@ sources.VSS = [
     ["M7", 363.080, 162.000],
     ["M7", 366.680, 162.000],
     ["M7", 370.280, 162.000],
+    ["M7", 373.880, 162.000],
     ["M7", 3.080, 205.200],
     ["M7", 6.680, 205.200],
     ["M7", 10.280, 205.200],
@@ -1182,6 +1200,7 @@ sources.VSS = [
     ["M7", 175.880, 205.200],
     ["M7", 179.480, 205.200],
     ["M7", 183.080, 205.200],
+    ["M7", 186.680, 205.200],
     ["M7", 3.080, 248.400],
     ["M7", 6.680, 248.400],
     ["M7", 10.280, 248.400],
@@ -1233,6 +1252,7 @@ sources.VSS = [
     ["M7", 175.880, 248.400],
     ["M7", 179.480, 248.400],
     ["M7", 183.080, 248.400],
+    ["M7", 186.680, 248.400],
     ["M7", 3.080, 291.600],
     ["M7", 6.680, 291.600],
     ["M7", 10.280, 291.600],
@@ -1284,6 +1304,7 @@ sources.VSS = [
     ["M7", 175.880, 291.600],
     ["M7", 179.480, 291.600],
     ["M7", 183.080, 291.600],
+    ["M7", 186.680, 291.600],
     ["M7", 3.080, 334.800],
     ["M7", 6.680, 334.800],
     ["M7", 10.280, 334.800],
@@ -1334,5 +1355,6 @@ sources.VSS = [
     ["M7", 172.280, 334.800],
     ["M7", 175.880, 334.800],
     ["M7", 179.480, 334.800],
-    ["M7", 183.080, 334.800]
+    ["M7", 183.080, 334.800],
+    ["M7", 186.680, 334.800]
 ]
