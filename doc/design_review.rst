@@ -224,6 +224,36 @@ run records are named by their titles.
      - every run of the partition and top testbenches with the checker bound in (``make
        slot-index-check``); the partition's sign-off fault ``late_slot_wrap``, in which the
        result scan wraps one slot late and the checker reports slot 5 in run test=lists
+   * - 23
+     - The outline is now a 378 um square with a 189 um notch and the partition is 88.56 um
+       wide, but the Integration chapter still gives a 372.6 um square with a 186.3 um notch,
+       a partition of 86.778 um, 102 ``VDD`` and 103 ``VSS`` M7 straps ending at y 371.529
+       and 186.228, and 714 and 616 feed points. A neighbour placed in the notch as documented
+       overlaps each arm by 2.7 um, where the block has M7 supply straps (x 186.68 and
+       188.024). The specification's distances of the partition pins from the corner where the
+       arms meet (76 and 103 um, 168 and 195 um) also belong to the old outline.
+     - serious
+     - The chapter takes the outline, the partition size, the straps (104 of each net,
+       from y 1.071 to 376.929 west of the notch and to 188.928 below it), the 728 and 624
+       feed points and the drop and power figures from the rebuilt base. On the new outline
+       the pins of ``u_decoder1`` and ``u_decoder2`` lie within about 77 and 104 um of that
+       corner, and those of ``u_decoder0`` and ``u_decoder3`` up to about 171 and 198 um.
+     - the top's hand-off LEF from ``make handoff`` (``SIZE 378 BY 378``) and the list of
+       ``make top-feeds`` on the rebuilt base, from which the chapter takes its figures
+   * - 24
+     - The outlines changed after the B-stepping was made, but the specification still says
+       that the flow scripts of commit f67539d build the base and stay as they are. Those
+       scripts draw the 86.778 um partition and the 372.6 um top, so the clean sign-off run
+       and both B-stepping rounds stand on a base that ``make`` no longer builds. The
+       partition's round was sized for a base that met 1.250 ns by 22 ps at sign-off, and the
+       partition routed on the new outline reads +33.0 ps at 1.299 ns in the flow's report,
+       about -16 ps at 1.250 ns.
+     - minor
+     - The specification names the commit that builds the new base, and the clean sign-off
+       run and the B-stepping rounds are made again on that base. The partition's round keeps
+       its 35 ps aim, which it no longer reaches in full.
+     - sign-off runs of both revisions of both levels from the new base, with ``make
+       eco-disturbance`` and the equivalence check of each round
 
 One review also noted that a list size other than 8 changes the macro count. The design
 keeps one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros, which

@@ -1,12 +1,12 @@
 Integration
 ===========
 
-``pdcch_blind_decoder`` is delivered as an L-shaped hard block, a 372.6 um square with
-its northeast 186.3 x 186.3 um notched out for the LDPC decoder's input buffers. It takes
+``pdcch_blind_decoder`` is delivered as an L-shaped hard block, a 378 um square with
+its northeast 189 x 189 um notched out for the LDPC decoder's input buffers. It takes
 LLRs from the PDCCH demapper on its west edge, and talks to the L1 control processor
 through the DCI stream and the AXI4-Lite slave on its south edge. Inside it, four copies
 ``u_decoder0`` to ``u_decoder3`` of the hardened partition ``polar_list_decoder``
-(86.778 x 129.33 um) stand in the two arms of the L. Coordinates below are in um from the
+(88.56 x 129.33 um) stand in the two arms of the L. Coordinates below are in um from the
 block's southwest corner.
 
 Revisions
@@ -250,18 +250,18 @@ net, with ``VDD`` and ``VSS`` 0.8 um apart.
      - x of the strap centres (um)
      - y (um)
    * - ``VDD``
-     - 102
+     - 104
      - 4.424 + 3.6 k
-     - 1.071 to 371.529 west of the notch, 1.071 to 186.228 below it
+     - 1.071 to 376.929 west of the notch, 1.071 to 188.928 below it
    * - ``VSS``
-     - 103
+     - 104
      - 3.080 + 3.6 k
-     - 1.071 to 371.529 west of the notch, 1.071 to 186.228 below it
+     - 1.071 to 376.929 west of the notch, 1.071 to 188.928 below it
 
 The parent feeds the block where its M8 straps cross these straps. The block's grid
 assumes M8 straps every 43.2 um for each net, ``VDD`` at y = 10.8 + 43.2 k and ``VSS`` at
 y = 32.4 + 43.2 k. Every crossing with a strap of the same net is a feed point, which
-gives 714 for ``VDD`` and 616 for ``VSS``. ``make top-feeds`` lists them from the placed
+gives 728 for ``VDD`` and 624 for ``VSS``. ``make top-feeds`` lists them from the placed
 DEF, and the top's sign-off configuration holds the list as its power sources. The block
 uses M1 to M7 inside the L, so the parent can cross it on M8 and above.
 

@@ -22,10 +22,11 @@ of the RTL needs a reason from a report, a review finding or a failing test, and
 B-stepping changes no logic.
 
 The base routed databases of both levels are built by the RTL, constraints and flow scripts
-of commit f67539d ("Record the partition's first B-stepping round and count the top's
-disturbance against its rebuilt base"), from which the clean sign-off run of both revisions
-was made (run record "Clean sign-off run of both revisions"). They stay as they are, so
-that ``make`` rebuilds the same base, and the B-stepping is a stage on them.
+of commit b1cf746 ("Feed the larger L at the crossings of its M7 straps with the parent's M8
+(1,352 points), ..."), which sized both outlines from the routed databases (run record
+"Routed utilization at both levels"). They stay as they are, so that ``make`` rebuilds the
+same base, and the B-stepping is a stage on them. Release 1.0 still builds from commit
+f67539d, with the first outlines.
 
 Levels and units
 ----------------
@@ -806,8 +807,8 @@ between two M5 strap pairs, so every strap over a bank lands whole on its M4 sup
 stripes.
 
 Measured along x and y from the corner where the arms meet, the pins of ``u_decoder1``
-and ``u_decoder2`` lie within about 76 and 103 um, and those of ``u_decoder0`` and
-``u_decoder3`` up to about 168 and 195 um away, so these two copies set the top's longest
+and ``u_decoder2`` lie within about 77 and 104 um, and those of ``u_decoder0`` and
+``u_decoder3`` up to about 171 and 198 um away, so these two copies set the top's longest
 wires. Each copy's slices in the top register the streams at the top's end of those
 wires.
 

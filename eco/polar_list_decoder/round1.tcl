@@ -1,5 +1,5 @@
-# the base partition meets 1.250 ns by 22 ps at sign-off; the round buys margin for the flat
-# timing of the four copies, whose partition paths read a few ps worse than alone
+# the base partition misses 1.250 ns by 4 ps on sign-off's parasitics; the round aims well past
+# that, for the flat timing of the four copies and for the round's own estimate
 set setup_margin 35
 
 # hold meets by 11 ps at the fast corner, so buffers go only where a change breaks it; a margin
