@@ -243,6 +243,42 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - partition 53.5%, L at 53.35%
+   * - utilization 1.0 rebuild
+     - partition, top
+     - GDS
+     - flow 48.8 / 82.2
+     - 0
+     - flow 12.3 / 11.2
+     - 0
+     - not run
+     - partition 53.5%, L at 53.35%; 1,575 and 5,099 hold buffers
+   * - utilization run 1
+     - partition, top
+     - sign-off slack
+     - 38.4 / 87.5
+     - 0
+     - 14.5 / 2.8
+     - 0
+     - not run
+     - partition 53.1%; top cells 22,768, 3,762.3 um2
+   * - utilization run 2
+     - partition
+     - GDS
+     - flow 28.5
+     - 0
+     - flow 9.5
+     - 0
+     - not run
+     - 53.1%, 982 hold buffers
+   * - utilization run 3
+     - partition, top
+     - sign-off slack
+     - 44.7 / flow 98.6
+     - 0
+     - 12.2 / flow 7.7
+     - 0
+     - not run
+     - partition 52.05%, L at 52.10%
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -265,3 +301,4 @@ both the router's checker and the kit's deck.
    2026-12-23-model-studies
    2026-12-23-eco-top-round1
    2026-12-23-clean-signoff
+   2026-12-23-routed-utilization
