@@ -133,12 +133,13 @@ hold-report: $(partition_results)/6_final.odb $(top_results)/6_final.odb
 	REPORT_STAGE=6_final $(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_report
 	REPORT_STAGE=6_final $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_report
 
-# small copies of the placed pictures for the records; PIL comes with the system's Python
-pictures: partition-picture partition-routed-picture top-picture
+# small copies of the pictures for the records, with PIL from Debian's python3-pil
+pictures: partition-picture partition-routed-picture top-picture top-routed-picture
 	mkdir -p runs/pictures
 	/usr/bin/python3 flow/common/small_picture.py $(partition_work)/$(partition)_placed.png runs/pictures/$(partition)_placed.png 360
 	/usr/bin/python3 flow/common/small_picture.py $(partition_work)/$(partition)_routed.png runs/pictures/$(partition)_routed.png 360
 	/usr/bin/python3 flow/common/small_picture.py $(top_work)/$(top)_placed.png runs/pictures/$(top)_placed.png 560
+	/usr/bin/python3 flow/common/small_picture.py $(top_work)/$(top)_routed.png runs/pictures/$(top)_routed.png 560
 
 include tools/four_state.mk
 include tools/bench.mk
