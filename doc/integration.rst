@@ -278,20 +278,20 @@ limit is shared between them.
      - B-stepping, 800 MHz
    * - top, feed points to the partitions' M6 pins and the top's own cells
      - 1.5%
-     - 1.13%
      - 1.17%
+     - 1.21%
    * - partition, its M6 pins (24 ``VDD`` and 24 ``VSS`` straps, 0.288 um at a pitch of
        5.4 um) to its cells
      - 1.5%
-     - 1.10%
-     - 1.14%
+     - 1.02%
+     - 1.05%
 
-The figures are those of the clean sign-off run of both revisions (run record "Clean
-sign-off run of both revisions"). A partition cell therefore sees about 2.3% of drop from
-the feed points at 800 MHz. The top's figure counts each partition with the power of the
-partition's own sign-off run of the same revision, 32.9 mW at 770 MHz and 34.0 mW at
-800 MHz. The block draws 169.1 mW in the sustained workload at 770 MHz and 174.3 mW at
-800 MHz, of which 131.5 and 135.9 mW are the four partitions. The SRAMs
+The figures are those of the clean sign-off run of release 1.1 (run record "Clean sign-off
+run of release 1.1"). A partition cell therefore sees about 2.3% of drop from the feed points
+at 800 MHz. The top's figure counts each partition with the power of the partition's own
+sign-off run of the same revision, 32.9 mW at 770 MHz and 34.1 mW at 800 MHz. The block draws
+169.0 mW in the sustained workload at 770 MHz and 174.3 mW at 800 MHz, of which 131.8 and
+136.2 mW are the four partitions. The SRAMs
 are budgeted at 2.0 mW for each of the 8 banks, 0.6 mW for each of the 20 path memories
 and 0.9 mW for each of the 4 channel buffers, 31.6 mW in all. The grid does not change in
 the B-stepping.

@@ -900,9 +900,10 @@ sign-off of the partition").
 The floorplan, pins, macros and grid stay as they are through the B-stepping, so the grid
 must also carry the current at 800 MHz, which the sign-off runs at 770 MHz do not measure.
 The current rises by at most 1.299 / 1.250 - 1 = 3.9%, if all of it scales with the clock,
-which gives about 1.16% on VDD and 1.17% on VSS at the top and 1.14% in the partition, 2.3%
-in all against 3%. These figures are estimates from the base runs, and the drop analysis of
-the B-stepping databases replaces them.
+which gave the estimate of about 1.16% at the top and 1.14% in the partition on the first
+outlines. On the outlines of release 1.1 the sign-off drop analysis reads 1.17% at the top
+and 1.02% in the partition at 770 MHz, and 1.21% and 1.05% on the B-stepping databases at
+800 MHz, 2.26% in all against 3% (run record "Clean sign-off run of release 1.1").
 
 Timing targets
 --------------
