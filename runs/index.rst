@@ -279,6 +279,33 @@ the macros' typical-only views is an estimate.
      - 0
      - not run
      - partition 52.05%, L at 52.10%
+   * - B-stepping on the new base, partition round 1
+     - partition at 1.250 ns
+     - GDS, sign-off
+     - 35.8
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 216 cells of 27,136 touched (0.80%)
+   * - B-stepping on the new base, top round 1
+     - top at 1.250 ns
+     - GDS, sign-off
+     - 58.8
+     - 0
+     - 11.2
+     - 0
+     - 0
+     - 0 cells touched
+   * - clean sign-off run of release 1.1
+     - both revisions of both levels, commit b1cf746
+     - GDS, sign-off of four configurations, own checks, hand-off views
+     - base 44.7 / 107.9, B 35.8 / 58.8 (partition / top)
+     - 0
+     - base 12.2 / 11.2, B 10.1 / 11.2
+     - 0
+     - 0
+     - partition 52.05%, L at 52.10%
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -302,3 +329,6 @@ both the router's checker and the kit's deck.
    2026-12-23-eco-top-round1
    2026-12-23-clean-signoff
    2026-12-23-routed-utilization
+   2026-12-23-eco-partition-new-base
+   2026-12-23-eco-top-new-base
+   2026-12-23-clean-signoff-1-1

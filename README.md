@@ -15,55 +15,55 @@ the top `pdcch_blind_decoder` with eight 256x64 CORESET banks, and the hardened 
 
 Both revisions are routed to GDS at both levels: the base (770 MHz, 1.299 ns) and the
 B-stepping (800 MHz, 1.250 ns), which timing-ECO rounds make from the base's routed
-databases with no logic change. In the clean run of commit `f67539d` (run record "Clean
-sign-off run of both revisions"), `make signoff` built everything from an empty `build/`,
-and the sign-off command gave **SIGNOFF PASS** on three of the four configurations. The
-fourth, the B-stepping top, fails only the `frozen` check and the disturbance goal built on
-it: its ECO round found no path under its margin and changed no cell, so its layout equals
-the base's, which the check refuses to compare. Both items stand in `signoff/pending` as
-`tool:` rows, with `make eco-disturbance` (0 cells touched) and the round's equivalence to
-the base standing in; with them a whole run of the B-stepping top gives **SIGNOFF OPEN**
-(29 passed, open: frozen, goals). The release bars (`signoff run --release`) passed on the base and
-B-stepping partitions and on the base top. On the B-stepping top the release run failed
-`frozen` at once, as the release bars admit no open item, and it was stopped unfinished at
-the end of the session.
+databases with no logic change. In the clean run of commit `b1cf746` (run record "Clean
+sign-off run of release 1.1"), `make signoff` built everything from an empty `build/` in
+1 h 30 min, and the sign-off command gave **SIGNOFF PASS** on the base partition, the base
+top and the B-stepping partition. The B-stepping top gives **SIGNOFF OPEN** (27 passed,
+open: frozen, goals) on its two `tool:` rows alone: its ECO round found no path under its
+margin and changed no cell, so its layout equals the base's, which the `frozen` check
+refuses to compare ("frozen.start is the final layout itself"), and the disturbance goal
+has no figure without it. `make eco-disturbance` (no cell touched) and the round's
+equivalence to the base stand in.
 
-The project's own checks pass on both revisions (four-state simulation after reset, scan
-shift through all 4 + 20 chains of the routed netlists, flat timing at both corners in both
-modes, clock report, SLVT share, equivalence of each ECO round, disturbance count), except
-the targets check of the routed databases, which fails on utilization at both levels and
-stands as a listed miss in `signoff/pending`. Figures that rest on the macros' typical-only
-views (timing through them, power, IR drop) are estimates.
+Both levels route at 52% within half a point (52.05% in the partition, 52.10% over the L),
+with outlines sized from the routed databases after the router's crosstalk buffering was
+turned off, the scan chains were ordered by clock leaf and the hold margins were derived from
+measured gaps (run record "Routed utilization at both levels"). The project's own checks pass
+on both revisions, except the clock report, which finds 30.6 ps of skew among the top's own
+registers against its 30 ps bound; it stands in `signoff/pending` with the three attempts that
+missed it. Figures that rest on the macros' typical-only views (timing through them, power,
+IR drop) are estimates.
 
-**Release 1.0** is declared as the clean run of commit `f67539d`, with the remaining misses
-listed in `signoff/pending`. The block is **not signed off**: the B-stepping top has open
-sign-off items, and the routed utilization of both levels misses the specification's 52%.
+**Release 1.1** is declared as the clean run of commit `b1cf746`, with the release bars of
+the sign-off command run on all four configurations (run record "Clean sign-off run of
+release 1.1"). The block is **not signed off**: the B-stepping top has its two open `tool:`
+items, and the clock report is a listed miss. **Release 1.0** still builds from commit
+`f67539d` (run record "Clean sign-off run of both revisions"), with the first outlines.
 
 RTL freeze is declared at commit `0145e60`. The base routed databases are built by the RTL,
-constraints and flow scripts of commit `f67539d`; they stay as they are, and the B-stepping
+constraints and flow scripts of commit `b1cf746`; they stay as they are, and the B-stepping
 is a scripted stage on them (`eco/`).
 
 ## Targets and results
 
-Base figures from the whole sign-off runs and own checks of the clean run at `f67539d`
-(recorded in `runs/signoff.csv`); B-stepping figures from the same run. "Partition" is one
-copy of `polar_list_decoder`, "top" is `pdcch_blind_decoder` with the four copies as hardened
-blocks.
+Figures from the whole sign-off runs and own checks of the clean run at `b1cf746`
+(recorded in `runs/signoff.csv`). "Partition" is one copy of `polar_list_decoder`, "top"
+is `pdcch_blind_decoder` with the four copies as hardened blocks.
 
 | target | limit | base partition | base top | B partition | B top | run |
 |---|---|---|---|---|---|---|
 | clock period | 1.299 ns base, 1.250 ns B | 1.299 | 1.299 | 1.250 | 1.250 | sign-off `period_ns` |
-| setup at SS | slack >= 0 | +61.2 ps | +99.7 ps | +39.2 ps | +50.7 ps | sign-off |
-| hold at FF | slack >= 0 | +11.4 ps | +10.7 ps | +11.4 ps | +10.7 ps | sign-off |
-| flat timing across the hierarchy, both modes | slack >= 0 | | setup +70.5 ps (SS), hold +10.7 ps (FF) | | setup +36.6 ps (SS), hold +10.7 ps (FF) | `make flat-timing`, `make flat-timing-b` |
-| clock report (skew, partition insertion, crossings) | within 30 ps | passes | passes | | passes | `make clock-report`, `make clock-report-b` |
-| SLVT share | at most 25% base, 35% B | 2.9% | 4.7% | 2.9% | 4.7% | `make vt-share`, `make vt-share-b` |
-| cells touched by the ECO | at most 6% | | | 15 of 27,817 (0.05%) | 0 of 30,313 | `make eco-disturbance` |
-| static IR drop | 1.5% per level | 1.10% | 1.13% | 1.14% | 1.17% | sign-off |
-| power at the workload | | 32.9 mW | 169.1 mW | 34.0 mW | 174.3 mW | sign-off (estimate) |
-| utilization, routed | 52% | 53.5% (52.0% placed) | 53.35% over the L (52.4% placed) | 53.5% | 53.35% | routed targets check (listed miss) |
-| die area | 11,100 to 11,250 / 138,000 to 139,000 um2 | 11,223 | 138,831 | 11,223 | 138,831 | sign-off goal |
-| clock skew at the registers | | 17.8 ps | 28.3 ps | 17.8 ps | 28.3 ps | sign-off |
+| setup at SS | slack >= 0 | +44.7 ps | +107.9 ps | +35.8 ps | +58.8 ps | sign-off |
+| hold at FF | slack >= 0 | +12.2 ps | +11.2 ps | +10.1 ps | +11.2 ps | sign-off |
+| flat timing across the hierarchy, both modes | slack >= 0 | | setup +45.0 ps (SS), hold +10.9 ps (FF) | | setup +32.3 ps (SS), hold +10.1 ps (FF) | `make flat-timing`, `make flat-timing-b` |
+| clock report (skew, partition insertion, crossings) | within 30 ps | passes | top registers 30.6 ps (listed miss) | | top registers 30.6 ps (listed miss) | `make clock-report`, `make clock-report-b` |
+| SLVT share | at most 25% base, 35% B | 0.4% | 1.3% | 0.7% | 1.3% | `make vt-share`, `make vt-share-b` |
+| cells touched by the ECO | at most 6% | | | 216 of 27,136 (0.80%) | 0 of 22,759 | `make eco-disturbance` |
+| static IR drop | 1.5% per level | 1.02% | 1.17% | 1.05% | 1.21% | sign-off |
+| power at the workload | | 32.9 mW | 169.0 mW | 34.1 mW | 174.3 mW | sign-off (estimate) |
+| utilization, routed | 52% within half a point | 52.05% (50.93% placed) | 52.10% over the L (51.72% placed) | 52.05% | 52.10% | routed targets check |
+| die area | 11,100 to 11,700 / 138,000 to 148,000 um2 | 11,453 | 142,884 | 11,453 | 142,884 | sign-off goal |
+| clock skew at the registers | | 15.1 ps | 30.6 ps | 15.1 ps | 30.6 ps | sign-off |
 | decode cycles, 512-bit candidate | at most 2,400 | 2,008 | | 2,008 | | testbench `bench_decode_cycles` |
 | cycles per candidate, sustained | at most 600 | | 447 | | 447 | testbench `bench_cycles_per_candidate` |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 28, 18 | 27, 18 | 28, 18 | 27, 18 | sign-off `mutants` |
@@ -74,17 +74,20 @@ The mission figures of the requirements (about 112,000 cells and 44 SRAM macros)
 estimated at a list size of 8. The list size was set to 5 by the plan's rule, within the
 accepted range of 4 to 8 and nearest 24,000 cells at the first synthesis (run record "List
 size from the first synthesis"). The block as built has 8 + 4 x (5 + 1) = 32 macros,
-113,677 cells after synthesis (4 x 24,268 + 16,635, sign-off `all_levels_cells`) and
-141,581 placed and routed cells (4 x 27,817 + 30,313) in the clean run.
+113,673 cells after synthesis (sign-off `all_levels_cells`) and 131,303 placed and routed
+cells (4 x 27,136 + 22,759) in the clean run.
 
 ## Open items
 
-- The routed utilization of both levels is above the specification's 52% (53.5% in the
-  partition, 53.35% over the L): the outlines were sized at 52% from the first placement,
-  frozen as die-area goals, and the clock trees and hold repair add the rest. Both stand in
-  `signoff/pending`.
-- Design review case 22: the three-bit slot indexes of the five-entry path arrays can read
-  past the end in states that should be unreachable; no proof or assertion shows that yet.
+- The clock report finds 30.6 ps (SS) and 30.2 ps (FF) of skew among the top's own
+  registers, against its 30 ps bound, on both revisions; it stands in `signoff/pending` with
+  its cause and the three attempts that missed it.
+- The B-stepping top's `frozen` check and disturbance goal stay open as `tool:` rows (see
+  Status).
+- Design review case 22: the slot, holder and pointer indexes are checked against the list
+  size in every testbench run (`make slot-index-check`), which shows that no run reaches the
+  reads past the end, but that is no proof for every input. The sign-off command keeps a
+  testbench out of the design's internals, so the checker runs in the simulator beside it.
 - Nine surviving mutants (four in the partition, five at the top) are listed in the mutant
   run record as changes that no port can show; the sign-off command's own proof of them
   timed out, so that rests on reading the RTL.
@@ -109,6 +112,8 @@ which is the project's sign-off: only its SIGNOFF PASS signs a level off.
     make eco-partition   # the B-stepping rounds of the partition (eco-top for the top)
     make handoff         # GDS, LEF, Liberty, netlist, SPEF and SDC of each level and revision
     make own-check-faults # each own check on a damaged input, which must fail
+    make slot-index-check # both testbenches with the slot index checker bound into every decoder
+    make hold-report     # hold buffers of both routed levels by endpoint class
     make studies         # the reference model's studies
     make place           # partition through placement
     make final views     # partition to GDS and its views for the top
