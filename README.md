@@ -35,8 +35,10 @@ missed it. Figures that rest on the macros' typical-only views (timing through t
 IR drop) are estimates.
 
 **Release 1.1** is declared as the clean run of commit `b1cf746`, with the release bars of
-the sign-off command run on all four configurations (run record "Clean sign-off run of
-release 1.1"). The block is **not signed off**: the B-stepping top has its two open `tool:`
+the sign-off command run to the end on all four configurations (run record "Clean sign-off
+run of release 1.1"): they pass on the base partition, the base top and the B-stepping
+partition, and on the B-stepping top every bar passes but `frozen` and `goals`, which admit
+no open item. The block is **not signed off**: the B-stepping top has its two open `tool:`
 items, and the clock report is a listed miss. **Release 1.0** still builds from commit
 `f67539d` (run record "Clean sign-off run of both revisions"), with the first outlines.
 
