@@ -81,6 +81,9 @@ Own checks
    * - disturbance count
      -
      - 216 of 27,136 and 0 of 22,759
+   * - damaged inputs of the own checks (``make own-check-faults``, on the same databases)
+     - 13 of 13 fail with their own message, the two utilization checks included
+     -
 
 The clock report stands in the pending list with its figure and cause. Every other part of
 it passes: the four copies' insertion lies within -6.0 to +8.6 ps of the top's registers at
