@@ -274,7 +274,7 @@ top-scan-test: $(top_results)/3_place.odb $(partition_results)/6_final.odb
 # the project's own checks that it does not make, and the hand-off views; every step runs and
 # any failure fails the target, and is the next piece of work
 .PHONY: signoff release own-checks
-own_checks := four-state scan-test-routed flat-timing clock-report vt-share checks-routed
+own_checks := four-state scan-test-routed flat-timing clock-report vt-share checks-routed hold-causes arc-gap
 
 own-checks:
 	status=0; \
@@ -313,4 +313,6 @@ scan-test-routed: $(top_results)/6_final.odb $(partition_results)/6_final.odb
 		$(partition_results)/6_final.odb $(partition_reports)/scan_chains.tsv
 
 include tests/checks.mk
+include tests/hold_causes.mk
+include tests/arc_gap.mk
 include model/studies.mk

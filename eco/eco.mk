@@ -114,6 +114,7 @@ eco-disturbance:
 # the project's own checks on the B-stepping's routed databases; the scan chains are those of
 # the base, which the rounds leave in order
 .PHONY: scan-test-b flat-timing-b clock-report-b vt-share-b checks-routed-b equiv-b own-checks-b signoff-b
+.PHONY: hold-causes-b arc-gap-b arc-gap-partition-b arc-gap-top-b
 
 scan-test-b: $(partition_eco_last)/6_final.odb $(top_eco_last)/6_final.odb
 	$(scan_shift) $(scan_work)/$(partition)_b $(partition)_scan_tb \
@@ -144,9 +145,30 @@ equiv-b:
 	$(MAKE) --no-print-directory equiv-eco partition_eco_candidate=$(partition_eco_last)/6_final.odb \
 		top_eco_candidate=$(top_eco_last)/6_final.odb
 
+hold-causes-b:
+	$(MAKE) --no-print-directory hold-causes hold_causes_dir=build/timing/hold_causes_b \
+		hold_causes_top_dir=build/signoff/$(top)_b hold_causes_partition_dir=build/signoff/$(partition)_b \
+		hold_causes_top_sdc=$(top_eco_sdc) hold_causes_partition_sdc=$(partition_eco_sdc) \
+		hold_causes_views=$(partition_b_views)
+
+# fast-corner hold of the rounds' databases read as the flow reads it and as sign-off does
+arc-gap-partition-b arc-gap-top-b: arc_gap_work := $(CURDIR)/build/timing/arc_gap/b
+
+arc-gap-partition-b:
+	$(call arc_gap_level,$(partition),$(partition_flow) FLOW_VARIANT=eco$(partition_eco_rounds) SDC_FILE=$(partition_eco_sdc),$(partition_eco_last))
+
+arc-gap-top-b:
+	$(call arc_gap_level,$(top),$(top_flow) FLOW_VARIANT=eco$(top_eco_rounds) SDC_FILE=$(top_eco_sdc) $(top_eco_flow_variables),$(top_eco_last))
+
+arc-gap-b:
+	status=0; \
+	$(MAKE) --no-print-directory arc-gap-partition-b || status=1; \
+	$(MAKE) --no-print-directory arc-gap-top-b || status=1; \
+	exit $$status
+
 own-checks-b:
 	status=0; \
-	for check in equiv-b scan-test-b flat-timing-b clock-report-b vt-share-b checks-routed-b eco-disturbance; do \
+	for check in equiv-b scan-test-b flat-timing-b clock-report-b vt-share-b checks-routed-b eco-disturbance hold-causes-b arc-gap-b; do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status

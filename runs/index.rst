@@ -306,6 +306,33 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - partition 52.05%, L at 52.10%
+   * - hold buffers of release 1.1 by cause
+     - both levels, release 1.1 databases
+     - report on the routed databases
+     - n/a
+     - n/a
+     - 12.2 / 11.2 (partition / top)
+     - n/a
+     - n/a
+     - 908 / 3,856 hold buffers, 2,741 of the top's needed
+   * - fast-corner arcs
+     - both levels, release 1.1 databases
+     - report on the routed databases
+     - n/a
+     - n/a
+     - 14.9 / 12.8 at the ends that the flow reads better
+     - n/a
+     - n/a
+     - n/a
+   * - partition setup trace, runs 4 and 5
+     - partition, 1.0 flow with the scan order; 1.1 flow without it
+     - GDS, sign-off slack
+     - 38.4 / 49.8
+     - 0
+     - n/a / 9.4
+     - 0
+     - not run
+     - run 5 52.4%
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -332,3 +359,6 @@ both the router's checker and the kit's deck.
    2026-12-23-eco-partition-new-base
    2026-12-23-eco-top-new-base
    2026-12-23-clean-signoff-1-1
+   2026-12-24-hold-causes
+   2026-12-24-fast-corner-arcs
+   2026-12-24-partition-setup

@@ -65,7 +65,8 @@ fault_top_level ?= $(top_level)
 fault_partition_level ?= $(partition_level)
 expect_failure := tests/faults/expect_failure.sh
 own_check_faults := flat-timing four-state scan-shift vt-share clock-report clock-crossing check-placed check-routed \
-	check-routed-utilization top-check top-check-routed top-check-routed-utilization eco-disturbance
+	check-routed-utilization top-check top-check-routed top-check-routed-utilization eco-disturbance \
+	hold-causes arc-gap
 
 .PHONY: own-check-faults $(addprefix fault-,$(own_check_faults))
 
