@@ -133,6 +133,15 @@ hold-report: $(partition_results)/6_final.odb $(top_results)/6_final.odb
 	REPORT_STAGE=6_final $(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_report
 	REPORT_STAGE=6_final $(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_report
 
+# power of each configuration by class, read from its sign-off folder
+power_folders ?= $(addprefix build/signoff/,$(partition) $(top) $(partition)_b $(top)_b)
+power_classes_file ?= build/power_classes.txt
+
+.PHONY: power-classes
+power-classes:
+	mkdir -p $(dir $(power_classes_file))
+	$(PYTHON) tests/power_classes.py $(power_folders) | tee $(power_classes_file)
+
 # small copies of the pictures for the records, with PIL from Debian's python3-pil
 pictures: partition-picture partition-routed-picture top-picture top-routed-picture
 	mkdir -p runs/pictures

@@ -265,9 +265,82 @@ gives 728 for ``VDD`` and 624 for ``VSS``. ``make top-feeds`` lists them from th
 DEF, and the top's sign-off configuration holds the list as its power sources. The block
 uses M1 to M7 inside the L, so the parent can cross it on M8 and above.
 
-The block's static IR drop is at most 3% of each rail, counted from these feed points, and
+The block's power is the sign-off figure of the final netlist with extracted parasitics at
+the typical corner, on the sustained workload at the signed-off period. Each SRAM counts
+with the power of its typical Liberty view at the workload, and its budget is added to that:
+2.0 mW for each of the 8 banks, 0.6 mW for each of the 20 path memories and 0.9 mW for each
+of the 4 channel buffers, 31.6 mW in all. The top counts each partition copy with the total
+power of the partition's own sign-off run of the same revision.
+
+.. list-table:: power by class at the workload, release 1.1 (mW)
+   :header-rows: 1
+
+   * - class
+     - partition, 770 MHz
+     - partition, 800 MHz
+     - block, 770 MHz
+     - block, 800 MHz
+   * - clock network
+     - 0.95
+     - 0.99
+     - 1.39
+     - 1.44
+   * - sequential
+     - 1.32
+     - 1.38
+     - 1.54
+     - 1.60
+   * - combinational
+     - 1.10
+     - 1.15
+     - 0.68
+     - 0.71
+   * - standard cells, the three above
+     - 3.38
+     - 3.52
+     - 3.61
+     - 3.75
+   * - leakage of the standard cells, included above
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+   * - SRAMs, Liberty
+     - 25.67
+     - 26.64
+     - 17.64
+     - 18.29
+   * - SRAMs, budget
+     - 3.90
+     - 3.90
+     - 16.00
+     - 16.00
+   * - partitions, four copies
+     - n/a
+     - n/a
+     - 131.76
+     - 136.24
+   * - total
+     - 32.94
+     - 34.06
+     - 169.03
+     - 174.29
+   * - standard cells, release 1.2
+     - release 1.2: to be measured
+     - release 1.2: to be measured
+     - release 1.2: to be measured
+     - release 1.2: to be measured
+
+In the block columns the rows of standard cells and SRAMs are the top's own, and the four
+partition copies stand in their own row. The figures are those of the clean sign-off run of
+release 1.1 (run record "Clean sign-off run of release 1.1"). The SRAMs' typical views give
+each path memory and channel buffer about 4.3 mW at the workload and each bank about 2.2 mW,
+so the SRAMs and the partitions make up 165.4 mW of the block's 169.0 mW at 770 MHz.
+
+The block's static IR drop is at most 3% of each rail, counted from the feed points, and
 the parent's drop to its M8 straps is outside it. The drops of the two levels add, so the
-limit is shared between them.
+limit is shared between them. The drop is analysed at the power above, so each SRAM draws its
+Liberty power and its budget there.
 
 .. list-table:: static IR drop, worst rail
    :header-rows: 1
@@ -286,15 +359,8 @@ limit is shared between them.
      - 1.02%
      - 1.05%
 
-The figures are those of the clean sign-off run of release 1.1 (run record "Clean sign-off
-run of release 1.1"). A partition cell therefore sees about 2.3% of drop from the feed points
-at 800 MHz. The top's figure counts each partition with the power of the partition's own
-sign-off run of the same revision, 32.9 mW at 770 MHz and 34.1 mW at 800 MHz. The block draws
-169.0 mW in the sustained workload at 770 MHz and 174.3 mW at 800 MHz, of which 131.8 and
-136.2 mW are the four partitions. The SRAMs
-are budgeted at 2.0 mW for each of the 8 banks, 0.6 mW for each of the 20 path memories
-and 0.9 mW for each of the 4 channel buffers, 31.6 mW in all. The grid does not change in
-the B-stepping.
+The figures are from the same run. A partition cell therefore sees about 2.3% of drop from
+the feed points at 800 MHz. The grid does not change in the B-stepping.
 
 Scan
 ----
@@ -439,8 +505,8 @@ them is an estimate:
 
 * the setup and hold slack of both levels and of the flat timing, because paths into and
   out of the macros are timed with their typical views
-* the power of both levels (169.1 mW and 32.9 mW at 770 MHz, 174.3 mW and 34.0 mW at 800 MHz),
-  which uses the macros' power budgets
-* the static IR drop of both levels, which rests on that power
+* the power of both levels (169.0 mW and 32.9 mW at 770 MHz, 174.3 mW and 34.1 mW at 800 MHz),
+  in which each macro counts with its typical Liberty power and its budget added (see `Power`_)
+* the static IR drop of both levels, which is analysed at that power
 
 The pin positions, chain lengths and feed points do not depend on the macros' views.

@@ -724,6 +724,85 @@ paths one a cycle, so a DCI in a later path adds up to four cycles. The exact co
 every case, a candidate without a DCI included, follows the rule of the chapter Candidate
 processing and decoding (section Decode cycles).
 
+Power
+-----
+
+The power of a level is the sign-off figure of its final netlist with extracted parasitics
+at the typical corner, in functional mode, on the testbench's sustained workload at the
+signed-off period (``test=decode`` for the partition, ``test=workload`` for the top). Every
+standard cell and every memory counts with its Liberty power at the workload's activity.
+The budget of each memory (see `Memories`_) is then added to that memory's own Liberty
+power, not put in its place. At the top each partition copy counts with the total power of
+the partition's own sign-off run of the same revision.
+
+.. list-table:: power by class at the workload, release 1.1 (mW)
+   :header-rows: 1
+
+   * - class
+     - partition, 770 MHz
+     - partition, 800 MHz
+     - top, 770 MHz
+     - top, 800 MHz
+   * - clock network
+     - 0.95
+     - 0.99
+     - 1.39
+     - 1.44
+   * - sequential
+     - 1.32
+     - 1.38
+     - 1.54
+     - 1.60
+   * - combinational
+     - 1.10
+     - 1.15
+     - 0.68
+     - 0.71
+   * - standard cells, the three above
+     - 3.38
+     - 3.52
+     - 3.61
+     - 3.75
+   * - leakage of the standard cells, included above
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+   * - memories, Liberty
+     - 25.67
+     - 26.64
+     - 17.64
+     - 18.29
+   * - memories, budget
+     - 3.90
+     - 3.90
+     - 16.00
+     - 16.00
+   * - partitions, four copies
+     - n/a
+     - n/a
+     - 131.76
+     - 136.24
+   * - total
+     - 32.94
+     - 34.06
+     - 169.03
+     - 174.29
+   * - standard cells, release 1.2
+     - release 1.2: to be measured
+     - release 1.2: to be measured
+     - release 1.2: to be measured
+     - release 1.2: to be measured
+
+The figures are those of the clean sign-off run of release 1.1 (run record "Clean sign-off
+run of release 1.1"). The typical views of the regfiles give each of them about 4.3 mW at
+the workload, nearly all of it internal power, and a bank about 2.2 mW. With their budgets,
+the partition's memories draw 29.6 mW of its 32.9 mW, and its standard cells 3.4 mW. At the
+top, 165.4 mW of the 169.0 mW are the banks and the four partitions.
+
+The static IR drop of each level is analysed at this total (see `Power grid and layers`_).
+The memories' views are typical-only, so the power and the drop are estimates.
+
 Floorplan
 ---------
 
@@ -878,15 +957,16 @@ Partitions route and carry supply on M1 to M6, and the top on M1 to M7.
 The parent feeds the top where its M8 straps would cross the M7 straps of the same net.
 The M8 straps are taken to run every 43.2 um for each net, with VDD and VSS 21.6 um
 apart, so each M7 strap is fed every 43.2 um. The sign-off drop analysis at the power of
-the workload (168.8 mW, each partition counted with its own run's 32.9 mW) found 2.24% on
-VDD with the M7 straps at the first pitch of 10.8 um, against the top's 1.5%, and 1.12% at
-3.6 um (run record "Clock tree, routing and sign-off of the top"). The drop rests on the
-macros' power budgets and is an estimate.
+the workload on the first outlines (168.8 mW, each partition counted with its own run's
+32.9 mW) found 2.24% on VDD with the M7 straps at the first pitch of 10.8 um, against the
+top's 1.5%, and 1.12% at 3.6 um (run record "Clock tree, routing and sign-off of the top").
 
 Static IR drop is limited to 3% per rail, split as 1.5% at the top and 1.5% in the
-partition, because the drops of the two levels add. At the top each partition instance
-counts with the power of the partition's own sign-off run, which is the default for a
-hardened block. IR figures that use the macro power budgets are estimates.
+partition, because the drops of the two levels add. The drop is analysed at the level's
+total power (see `Power`_), in which each memory draws its Liberty power with its budget
+added, and at the top each partition instance draws the total of the partition's own
+sign-off run, which is the default for a hardened block. The memory current is thus higher
+than either the views or the budgets give alone, and the drop figures are estimates.
 
 The M7 pitch follows from the top's share. Each M7 strap carries the current of a stripe
 of the L as wide as the pitch, between feed points 43.2 um apart, so its part of the drop

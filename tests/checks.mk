@@ -66,7 +66,7 @@ fault_partition_level ?= $(partition_level)
 expect_failure := tests/faults/expect_failure.sh
 own_check_faults := flat-timing four-state scan-shift vt-share clock-report clock-crossing check-placed check-routed \
 	check-routed-utilization top-check top-check-routed top-check-routed-utilization eco-disturbance \
-	hold-causes arc-gap
+	hold-causes arc-gap power-classes
 
 .PHONY: own-check-faults $(addprefix fault-,$(own_check_faults))
 
@@ -205,3 +205,14 @@ fault-eco-disturbance:
 	$(expect_failure) $(fault_work)/eco_disturbance.log 'OVER 6%' \
 		$(PYTHON) eco/disturbance.py $(partition_final)/final.def $(fault_work)/eco_disturbance/final.def \
 		--name $(partition)
+
+# a partition's report without one of the figures that the classes are read from
+fault-power-classes:
+	rm -rf $(fault_work)/power_classes
+	mkdir -p $(fault_work)/power_classes/$(partition)
+	ln -s $(abspath $(fault_partition_level)/power) $(fault_work)/power_classes/$(partition)/power
+	$(PYTHON) -c 'import json, sys; report = json.load(sys.stdin); del report["figures"]["clock_power_mw"]; json.dump(report, sys.stdout)' \
+		<$(fault_partition_level)/report.json >$(fault_work)/power_classes/$(partition)/report.json
+	$(expect_failure) $(fault_work)/power_classes.log 'no figure clock_power_mw' \
+		$(check_make) power-classes power_folders=$(fault_work)/power_classes/$(partition) \
+		power_classes_file=$(fault_work)/power_classes/classes.txt
