@@ -19,10 +19,14 @@ create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 set_clock_uncertainty -setup 35 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
-# the integrator must bring axi_clk to its port within 20 ps of clk either way; these source latencies
-# put that skew on every crossing, so the crossings are timed against the limit that is handed over
-set_clock_latency -source -early -20 [get_clocks axi_clk]
-set_clock_latency -source -late 20 [get_clocks axi_clk]
+# The integrator must bring axi_clk to its port within 20 ps of clk either way. The skew is added
+# to the uncertainty of the crossings alone: as a source latency on axi_clk it would also fall on
+# the paths from the axi_clk ports, where the timer credits no common clock to either side.
+set port_skew 20
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {35 + $port_skew}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $port_skew}]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

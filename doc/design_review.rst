@@ -6,7 +6,9 @@ requirements and the plan, worked concrete cases through it and reported each fa
 its failing case. Cases 1 to 12 come from that review and cases 13 to 17 from a second
 review of the fixed plan. Cases 18 to 21 come from an independent review of the changes
 that the implementation made to the plan (list size, extractor without a cache, partial
-sums in flip-flops, an unacknowledged done event, the outlines and port splits). The fixes
+sums in flip-flops, an unacknowledged done event, the outlines and port splits). Case 25
+was found by the count of the top's hold buffers by cause (run record "Hold buffers of
+release 1.1 by cause"). The fixes
 are given as built. Every testbench run named below passes on the RTL as committed, and
 run records are named by their titles.
 
@@ -254,6 +256,19 @@ run records are named by their titles.
        its 35 ps aim, which it no longer reaches in full.
      - sign-off runs of both revisions of both levels from the new base, with ``make
        eco-disturbance`` and the equivalence check of each round
+   * - 25
+     - The 20 ps limit between the ``clk`` and ``axi_clk`` ports, applied as a source
+       latency on ``axi_clk`` (case 16), also falls on the paths from the ``axi_clk`` input
+       ports to the AXI4-Lite registers. Their external launch and internal capture share
+       ``axi_clk``, but the timer gives a port path no credit for a shared clock, so each
+       such path is timed with 20 ps early launch and 20 ps late capture. At the top's
+       ``s_axi_wdata`` inputs this asked 40 ps of hold that no skew between the ports can
+       cause, 267 hold buffers in release 1.1.
+     - minor
+     - The limit is added to the setup and hold uncertainty of the paths between the two
+       clocks alone, which times every crossing exactly as the source latency did.
+     - sign-off's ``sdc`` and ``slack`` checks of the top on the changed constraints, and
+       ``make hold-causes``, which reports the limit as its own component on the crossings
 
 One review also noted that a list size other than 8 changes the macro count. The design
 keeps one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros, which

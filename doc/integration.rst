@@ -68,8 +68,8 @@ Clocks
 rising edges on a rising edge of ``clk``. The block times every path between the two
 clocks as a single-cycle path of ``clk`` and has no synchronizers, so the two clocks must
 not come from different sources. The skew between the ``clk`` and ``axi_clk`` ports must
-stay within 20 ps either way, at every corner and in both revisions. Timing applies this
-limit as a source latency of -20 ps early and +20 ps late on ``axi_clk``. In scan shift
+stay within 20 ps either way, at every corner and in both revisions. Timing adds this
+limit to the setup and hold uncertainty of the paths between the two clocks. In scan shift
 the tester drives both clocks at 10 ns with the same rising edges.
 
 Every port delay is counted from the mean arrival of the port's clock at the block's

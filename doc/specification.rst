@@ -334,8 +334,13 @@ single-cycle path of ``clk``, and the AXI4-Lite ports are constrained against ``
 itself. There are no asynchronous inputs and no synchronizers.
 
 The integrator must keep the skew between the ``clk`` and ``axi_clk`` ports within 20 ps
-either way. Timing applies it as a source latency on ``axi_clk`` of -20 ps early and
-+20 ps late, so both setup and hold of the crossing paths see it.
+either way. Timing adds it to the uncertainty of every path between the two clocks, in both
+directions, so a crossing is timed with 55 ps of setup and 28 ps of hold uncertainty. The
+limit is not a source latency on ``axi_clk``, because that would also fall on the paths from
+the ``axi_clk`` ports to the AXI4-Lite registers, whose external launch and internal capture
+share the clock, and the timer credits a port path with no shared clock. Release 1.1 timed
+it that way and paid 40 ps of hold on every AXI4-Lite input, 267 hold buffers (run record
+"Hold buffers of release 1.1 by cause").
 
 Each clock has a separate tree. The top's ``clk`` tree reaches the top's registers, the
 banks and the ``clk`` pins of the four partitions, and is balanced with the partitions'
