@@ -73,6 +73,7 @@ cts: $(partition_placed)
 
 route: cts
 	$(partition_flow) route
+	$(partition_flow) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/common/hold_repair.tcl RUN_LOG_NAME_STEM=5_4_hold
 
 # sign-off reads the final DEF, which the router writes from its own database
 final: route

@@ -11,10 +11,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "4_cts"} {
     estimate_parasitics -placement
 } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    source [file join [file dirname [info script]] extraction.tcl]
     set spef $::env(RESULTS_DIR)/${stage}_report.spef
-    write_spef $spef
+    extract_routes $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }

@@ -17,10 +17,9 @@ read_db $::env(VIEW_DATABASE)
 # the extraction reaches the timer only through SPEF; without it the model leaves the tree's
 # wires out of the clock insertion, about 50 ps at the slow corner
 file mkdir $::env(VIEW_DIR)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source [file join [file dirname [info script]] extraction.tcl]
 set spef $::env(VIEW_DIR)/${name}_$corner.spef
-write_spef $spef
+extract_routes $spef
 read_spef $spef
 
 # the model would count the driving cell of the clock port into every arc, so the

@@ -55,9 +55,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_FILE ?= $(SDC_FILE)
 export PRE_CTS_TCL = $(top_dir)/pre_cts.tcl
 export POST_CTS_TCL = $(top_dir)/post_cts.tcl
-# detailed routing took up to 4.1 ps of hold off the repair's aim, sign-off read up to 3.1 ps
-# less than the flow, and flat timing read the top's own endpoints no worse than sign-off did,
-# so the 7.2 ps are rounded up to 8
+export PRE_GLOBAL_ROUTE_TCL = $(project_dir)/flow/common/global_route_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(project_dir)/flow/common/route_repair.tcl
+# Hold is repaired once the routes are extracted, so routing takes nothing off the aim. In the
+# runs of release 1.2 sign-off read 3.1 to 5.8 ps less than the repair's session, most of it on
+# the crossings, whose capture clock runs on the clk trunks that sign-off extracts without
+# their wider spacing. Flat timing read the top's own ends no worse than sign-off. 8 ps keeps at
+# least 2.2 ps at sign-off.
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 

@@ -53,13 +53,13 @@ proc clock_buffer {name x y {master BUFx12f_ASAP7_75t_L}} {
 }
 
 # delays a clock's whole tree by buffers at its root, one at a time, until its mean arrival
-# is within 5 ps of the given one, or twelve buffers are in
+# is within 5 ps of the given one, or twenty buffers are in
 proc delay_tree {port target} {
     set block [ord::get_db_block]
     set term [$block findBTerm $port]
     set x [ord::dbu_to_microns [[[lindex [$term getBPins] 0] getBBox] xMin]]
     set count 0
-    while {[mean_arrival $port] < $target - 5.0 && $count < 12} {
+    while {[mean_arrival $port] < $target - 5.0 && $count < 20} {
         set root [[$term getNet] getName]
         insert_buffer -net $root -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x 3.0] \
             -buffer_name clkbuf_${port}_root -net_name ${port}_root
@@ -221,10 +221,9 @@ set ::env(MAX_ROUTING_LAYER) [[$tech findRoutingLayer [$block getMaxRoutingLayer
 source $::env(FASTROUTE_TCL)
 global_route
 detailed_route
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source [file join [file dirname [file dirname [info script]]] common extraction.tcl]
 set trial_spef $::env(RESULTS_DIR)/4_cts_trial.spef
-write_spef $trial_spef
+extract_routes $trial_spef
 foreach corner {slow fast} {
     read_spef -corner $corner $trial_spef
 }
@@ -232,6 +231,40 @@ foreach corner {slow fast} {
 # arrivals are compared without OCV, as the view gives its insertion and as the clock report
 # takes the midpoint of early and late arrival
 unset_timing_derate
+# The crossings from axi_clk need their hold at FF, so the two sides are balanced there: the
+# clk registers that capture from axi_clk against the axi_clk registers. With the derates off,
+# the earliest arrival of a pin over both corners is its FF arrival.
+proc fast_mean {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        if {[string match SDFH* [get_property [get_property $pin instance] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_min_rise]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no scan flop among [llength $pins] crossing registers"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set axi_registers [all_registers -clock axi_clk -edge_triggered -clock_pins]
+set capture {}
+foreach pin [get_fanout -from [all_registers -clock axi_clk -edge_triggered -output_pins] -endpoints_only] {
+    foreach candidate [get_pins -of_objects [get_property $pin instance]] {
+        if {[get_property $candidate is_register_clock] && "clk" in [lmap clock [get_property $candidate clocks] {get_name $clock}]} {
+            dict set capture [get_full_name $candidate] $candidate
+        }
+    }
+}
+set capture [dict values $capture]
+set chain {}
+foreach pin [get_pins clkbuf_axi_clk_root*/Y] {
+    lappend chain [get_property $pin arrival_min_rise]
+}
+set chain [lsort -real $chain]
+set chain_step [expr {([lindex $chain end] - [lindex $chain 0]) / ([llength $chain] - 1)}]
+set crossing_gap [expr {[fast_mean $capture] - [fast_mean $axi_registers]}]
+puts [format "clock tree: at FF on the extracted trial, %d clk registers that capture from axi_clk arrive %.1f ps after the axi_clk registers, %.1f ps a root buffer" \
+    [llength $capture] $crossing_gap $chain_step]
 set extracted {}
 foreach net $trunk {
     foreach load [$net getITerms] {
@@ -250,6 +283,92 @@ foreach name $partitions {
     dict set extracted $name/clk [get_property $clock_pin arrival_max_rise]
     puts [format "clock tree: %s clock pin %.1f ps extracted, insertion %.1f ps, top registers beside it %.1f ps, pin target %.1f ps" \
         $name [dict get $extracted $name/clk] $insertion [expr {$target + $insertion}] $target]
+}
+
+# leaves of the register tree
+# The tree builder balances gated branches against free ones coarsely: on the trial the gated
+# data registers of a stream slice arrived 21 ps after the mean of the top's registers, and a
+# few leaves 14 ps before it, against the tree's 30 ps. Registers on one leaf spread by up to
+# 5 ps, so every leaf is brought within 10 ps of the mean where one step can do it. A clock
+# gate whose registers are late and which is fed by a buffer of its own is tapped ahead of
+# that buffer, and a leaf that is early gets a smaller driver, once the trial is undone.
+set leaf_arrivals {}
+set leaf_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        dict lappend leaf_arrivals [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
+        dict lappend leaf_pins [[$iterm getNet] getName] $pin
+    }
+}
+set register_mean [mean_arrival clk]
+proc average {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set bypasses {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set arrivals {}
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $leaf_arrivals [$net getName]]} {
+            lappend arrivals {*}[dict get $leaf_arrivals [$net getName]]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    set feeder_net [[$inst findITerm CLK] getNet]
+    set feeder [[$feeder_net getFirstOutput] getInst]
+    if {![llength $arrivals] || [llength [$feeder_net getITerms]] != 2 || ![string match BUF* [[$feeder getMaster] getName]]} {
+        continue
+    }
+    set mean [average $arrivals]
+    set step [expr {[get_property [get_pins [$feeder getName]/Y] arrival_max_rise] - [get_property [get_pins [$feeder getName]/A] arrival_max_rise]}]
+    if {$mean > $register_mean + 10.0 && $mean - $step >= $register_mean - 10.0} {
+        lappend bypasses [$inst getName] [$feeder getName]
+        puts [format "clock tree: %s registers at %.1f ps on the extracted trial, %.1f ps after the mean, tapped ahead of %s (%.1f ps)" \
+            [$inst getName] $mean [expr {$mean - $register_mean}] [$feeder getName] $step]
+    }
+}
+
+# An early leaf's driver takes the buffer size that brings its registers nearest the mean,
+# timed on the trial's own wires. The two sizes below the tree's own are allowed where the
+# registers' clock slew stays within 60 ps at SS, the limit that sign-off sets at the typical
+# corner.
+set leaf_masters [concat BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L $::env(CTS_BUF_LIST)]
+set resizes {}
+dict for {name arrivals} $leaf_arrivals {
+    set mean [average $arrivals]
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$mean >= $register_mean - 10.0 || $master ni $leaf_masters} {
+        continue
+    }
+    set best [list $master $mean]
+    foreach candidate $leaf_masters {
+        $driver swapMaster [[ord::get_db] findMaster $candidate]
+        set pins [dict get $leaf_pins $name]
+        set shifted [average [lmap pin $pins {get_property $pin arrival_max_rise}]]
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+        if {$slew <= 60.0 && abs($shifted - $register_mean) < abs([lindex $best 1] - $register_mean)} {
+            set best [list $candidate $shifted]
+        }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    lassign $best chosen shifted
+    if {$chosen ne $master} {
+        lappend resizes [$driver getName] $chosen
+        puts [format "clock tree: leaf %s at %.1f ps on the extracted trial, %.1f ps before the mean, driven by %s instead of %s (%.1f ps)" \
+            $name $mean [expr {$register_mean - $mean}] $chosen $master $shifted]
+    }
 }
 
 foreach net [$block getNets] {
@@ -377,6 +496,43 @@ foreach branch $emptied {
     }
 }
 global_connect
+
+foreach {gate feeder} $bypasses {
+    set iterm [[$block findInst $gate] findITerm CLK]
+    set buffer [$block findInst $feeder]
+    set upstream [[$buffer findITerm A] getNet]
+    set unused [[$buffer findITerm Y] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $unused
+    $iterm connect $upstream
+}
+foreach {driver master} $resizes {
+    [$block findInst $driver] swapMaster [[ord::get_db] findMaster $master]
+}
+puts "clock tree: [expr {[llength $bypasses] / 2}] clock gates tapped ahead of their feeding buffer, [expr {[llength $resizes] / 2}] early leaves with a smaller driver"
+
+# axi_clk against clk on the extracted trial
+# The placement estimate prices the clk tree slower than its wires are, so the root buffers of
+# axi_clk are set again from the trial's extracted arrivals at FF. The count is rounded up,
+# because an axi_clk register launching early costs hold padding on several hundred crossing
+# paths, and the few paths the other way have slack to spare.
+set root_buffers [expr {int(ceil($crossing_gap / $chain_step))}]
+set axi_term [$block findBTerm axi_clk]
+set axi_x [ord::dbu_to_microns [[[lindex [$axi_term getBPins] 0] getBBox] xMin]]
+for {set count 0} {$count < $root_buffers} {incr count} {
+    insert_buffer -net [[$axi_term getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L -location [list $axi_x 3.0] \
+        -buffer_name clkbuf_axi_clk_root -net_name axi_clk_root
+}
+for {set count 0} {$count < -$root_buffers} {incr count} {
+    set loads [lmap iterm [[$axi_term getNet] getITerms] {[$iterm getInst] getName}]
+    if {[llength $loads] != 1 || ![string match clkbuf_axi_clk_root* [lindex $loads 0]]} {
+        error "axi_clk has no root buffer left to take out"
+    }
+    remove_buffers [lindex $loads 0]
+}
+puts "clock tree: $root_buffers root buffers of axi_clk added on the extracted trial"
+
 read_sdc $::env(CONSTRAINTS_FILE)
 estimate_parasitics -placement
 
@@ -407,7 +563,9 @@ repair_design
 source [file join [file dirname [file dirname [info script]]] common scan_order.tcl]
 estimate_parasitics -placement
 
-repair_timing_helper
+# setup only: hold is repaired once the routes are extracted, because the placement estimate
+# prices the clk trunks 30 to 40 ps slow and padded the crossings for skew that routing removed
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

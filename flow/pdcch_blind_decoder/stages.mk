@@ -81,6 +81,7 @@ top-cts: $(top_results)/3_place.odb
 
 top-route: top-cts
 	$(top_flow) route
+	$(top_flow) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/common/hold_repair.tcl RUN_LOG_NAME_STEM=5_4_hold
 
 # the partition copies' GDS is merged into the top's, and sign-off reads the final DEF
 top-final: top-route $(partition_final)/final.gds

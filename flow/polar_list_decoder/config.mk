@@ -50,8 +50,11 @@ include $(project_dir)/tools/router.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(partition_dir)/pre_cts.tcl
 export POST_CTS_TCL = $(partition_dir)/post_cts.tcl
-# detailed routing took up to 2.7 ps of hold off the repair's aim, sign-off read up to 0.9 ps
-# less than the flow, and flat timing read the copies' hold as the partition's own run did, so
-# the 3.6 ps are rounded up to 5
+export PRE_GLOBAL_ROUTE_TCL = $(project_dir)/flow/common/global_route_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(project_dir)/flow/common/route_repair.tcl
+# Hold is repaired once the routes are extracted, so routing takes nothing off the aim. Sign-off
+# read 1.1 to 1.3 ps less than the repair's session in the runs of release 1.2, and flat timing
+# read the copies within 0.1 ps of the partition's own run. The margin stays at 5 ps, which
+# keeps 3.8 ps at sign-off.
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0

@@ -121,7 +121,8 @@ report_clock_skew
 source [file join [file dirname [file dirname [info script]]] common scan_order.tcl]
 estimate_parasitics -placement
 
-repair_timing_helper
+# setup only: hold is repaired once the routes are extracted
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
