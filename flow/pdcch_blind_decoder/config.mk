@@ -55,7 +55,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_FILE ?= $(SDC_FILE)
 export PRE_CTS_TCL = $(top_dir)/pre_cts.tcl
 export POST_CTS_TCL = $(top_dir)/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(project_dir)/flow/common/global_route_hold.tcl
+# No repair at global routing: setup is met by over 50 ps without it, and the design rules and hold
+# are repaired on the extracted routes. After its 31 pin swaps and 269 resized cells sign-off's
+# gate-level simulation failed in every test, although the netlist was proved equal.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(project_dir)/flow/common/route_repair.tcl
 # Hold is repaired once the routes are extracted, so routing takes nothing off the aim. In the
 # runs of release 1.2 sign-off read 3.1 to 5.8 ps less than the repair's session, most of it on
