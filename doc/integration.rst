@@ -74,9 +74,9 @@ the tester drives both clocks at 10 ns with the same rising edges.
 
 Every port delay is counted from the mean arrival of the port's clock at the block's
 registers, not from the clock pin. The parent must therefore time the ports against the
-clock as it arrives inside the block. The base layout has these insertion delays, measured
-by the project's clock report on the extracted layout (run record "Clock tree, routing and
-sign-off of the top"):
+clock as it arrives inside the block. The base layout of release 1.2 has these insertion
+delays, measured by the project's clock report on the extracted layout of both levels (run
+record "Clean sign-off run of release 1.2"):
 
 .. list-table:: mean clock arrival after the clock pin, base
    :header-rows: 1
@@ -85,17 +85,17 @@ sign-off of the top"):
      - SS (ps)
      - FF (ps)
    * - top, ``clk``
-     - 353.6
-     - 210.9
+     - 412.1
+     - 250.5
    * - top, ``axi_clk``
-     - 358.1
-     - 212.7
+     - 413.2
+     - 248.1
    * - ``u_decoder0`` to ``u_decoder3``
-     - 393.1 to 401.0
-     - 238.4 to 252.0
+     - 400.4 to 428.5
+     - 245.6 to 261.4
 
 The two trees are balanced against each other inside the block, and the registers that
-cross between ``clk`` and ``axi_clk`` are clocked at most 15.0 ps apart.
+cross between ``clk`` and ``axi_clk`` are clocked at most 19.6 ps apart.
 
 Resets
 ------
@@ -272,7 +272,7 @@ with the power of its typical Liberty view at the workload, and its budget is ad
 of the 4 channel buffers, 31.6 mW in all. The top counts each partition copy with the total
 power of the partition's own sign-off run of the same revision.
 
-.. list-table:: power by class at the workload, release 1.1 (mW)
+.. list-table:: power by class at the workload, release 1.2 (mW)
    :header-rows: 1
 
    * - class
@@ -283,23 +283,23 @@ power of the partition's own sign-off run of the same revision.
    * - clock network
      - 0.95
      - 0.99
-     - 1.39
-     - 1.44
+     - 1.38
+     - 1.43
    * - sequential
      - 1.32
      - 1.38
-     - 1.54
-     - 1.60
+     - 1.53
+     - 1.59
    * - combinational
-     - 1.10
-     - 1.15
-     - 0.68
-     - 0.71
+     - 1.07
+     - 1.12
+     - 0.65
+     - 0.67
    * - standard cells, the three above
-     - 3.38
-     - 3.52
-     - 3.61
-     - 3.75
+     - 3.35
+     - 3.49
+     - 3.56
+     - 3.70
    * - leakage of the standard cells, included above
      - 0.01
      - 0.01
@@ -318,24 +318,25 @@ power of the partition's own sign-off run of the same revision.
    * - partitions, four copies
      - n/a
      - n/a
-     - 131.76
-     - 136.24
+     - 131.64
+     - 136.12
    * - total
-     - 32.94
-     - 34.06
-     - 169.03
-     - 174.29
-   * - standard cells, release 1.2
-     - release 1.2: to be measured
-     - release 1.2: to be measured
-     - release 1.2: to be measured
-     - release 1.2: to be measured
+     - 32.91
+     - 34.03
+     - 168.85
+     - 174.10
+   * - standard cells, release 1.1
+     - 3.38
+     - 3.52
+     - 3.61
+     - 3.75
 
 In the block columns the rows of standard cells and SRAMs are the top's own, and the four
 partition copies stand in their own row. The figures are those of the clean sign-off run of
-release 1.1 (run record "Clean sign-off run of release 1.1"). The SRAMs' typical views give
-each path memory and channel buffer about 4.3 mW at the workload and each bank about 2.2 mW,
-so the SRAMs and the partitions make up 165.4 mW of the block's 169.0 mW at 770 MHz.
+release 1.2 (run record "Clean sign-off run of release 1.2"), and the last row gives the
+standard cells of release 1.1. The SRAMs' typical views give each path memory and channel
+buffer about 4.3 mW at the workload and each bank about 2.2 mW, so the SRAMs and the
+partitions make up 165.3 mW of the block's 168.8 mW at 770 MHz.
 
 The block's static IR drop is at most 3% of each rail, counted from the feed points, and
 the parent's drop to its M8 straps is outside it. The drops of the two levels add, so the
@@ -505,7 +506,7 @@ them is an estimate:
 
 * the setup and hold slack of both levels and of the flat timing, because paths into and
   out of the macros are timed with their typical views
-* the power of both levels (169.0 mW and 32.9 mW at 770 MHz, 174.3 mW and 34.1 mW at 800 MHz),
+* the power of both levels (168.8 mW and 32.9 mW at 770 MHz, 174.1 mW and 34.0 mW at 800 MHz),
   in which each macro counts with its typical Liberty power and its budget added (see `Power`_)
 * the static IR drop of both levels, which is analysed at that power
 

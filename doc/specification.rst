@@ -22,11 +22,12 @@ of the RTL needs a reason from a report, a review finding or a failing test, and
 B-stepping changes no logic.
 
 The base routed databases of both levels are built by the RTL, constraints and flow scripts
-of commit b1cf746 ("Feed the larger L at the crossings of its M7 straps with the parent's M8
-(1,352 points), ..."), which sized both outlines from the routed databases (run record
-"Routed utilization at both levels"). They stay as they are, so that ``make`` rebuilds the
-same base, and the B-stepping is a stage on them. Release 1.0 still builds from commit
-f67539d, with the first outlines.
+of commit 118455c ("Leave out the repair at the top's global routing, ..."), which repairs
+hold once on the extracted routes (run record "Clock and hold repair of release 1.2") on the
+outlines that commit b1cf746 sized from the routed databases (run record "Routed
+utilization at both levels"). They stay as they are, so that ``make`` rebuilds the same
+base, and the B-stepping is a stage on them. Release 1.1 still builds from commit b1cf746
+and release 1.0 from commit f67539d, with the first outlines.
 
 Levels and units
 ----------------
@@ -356,42 +357,101 @@ With the 35 ps of setup uncertainty, 65 ps of each period go to the clock, which
 clock pins are held off the tree and fed afterwards from the ungated register tree, each
 through one or two buffers of its own, so that a macro is clocked with the flip-flops
 that take its outputs. Port delays count from the mean clock arrival at the registers, so
-the insertion delay from a clock pin takes nothing from a port budget. The top's tree
-counts each partition's insertion as the partition's views give it (169 ps in the slow
-view and 98 ps in the fast one), and the small ``axi_clk`` tree is delayed at its root until its mean register arrival is
-within 5 ps of that of ``clk``.
+the insertion delay from a clock pin takes nothing from a port budget.
+
+The top's tree is built on the placement and then routed and extracted once as a trial,
+whose wires are removed again before repair. The placement estimate prices the ``clk``
+trunks 30 to 40 ps slower than their extracted wires, so every decision that compares
+arrivals is taken on the trial:
+
+* Each partition's clock pin is tapped where the trial's arrival plus the insertion of the
+  partition's view (218 to 251 ps in the slow view, by the pin's slew) meets the mean
+  arrival of the top's registers beside it.
+* The root buffers of ``axi_clk`` are set so that its registers arrive no earlier at FF than
+  the ``clk`` registers that capture from them, rounded up to a whole buffer. The crossings
+  from ``axi_clk`` need their hold at FF, on several hundred paths, while the few paths the
+  other way have slack to spare.
+* A clock gate whose registers arrive more than 10 ps after the mean of the top's registers,
+  and which a buffer feeds alone, is tapped ahead of that buffer. The tree builder balances
+  gated branches against free ones coarsely, and the gated data registers of the stream
+  slices arrived up to 21 ps after the mean.
+* A leaf whose registers arrive more than 10 ps before the mean gets the smaller driver that
+  brings them nearest to it, timed on the trial's own wires, among the tree's buffers and
+  ``BUFx2`` and ``BUFx3`` where the clock slew at SS stays within 60 ps.
+
+Registers on one leaf spread by up to 5 ps, so these steps keep the top's registers within
+about 30 ps, and the project's clock report checks the result on the extracted layout.
+
+Clock structure and hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The structure of the top's clock was decided from a count of its hold buffers by cause (run
+record "Hold buffers of release 1.1 by cause"). Release 1.1 carried 3,856 of them, 17% of
+the top's cells. The count found little that the tree's shape costs: registers that exchange
+data share 128 ps of their 230 ps insertion at FF, and OCV on the rest explained no buffer and
+skew 11. Of the 2,741 buffers that were needed at all, 2,159 served the crossings from
+``axi_clk`` to ``clk``, which share no clock pin because the two clocks enter at their own
+ports, so that the 5% OCV falls on the whole insertion of both sides (about 22 ps at FF) on
+top of the 20 ps limit between the ports. Another 267 paid for the source latency on the
+``axi_clk`` inputs (case 25 of the design review). On average those crossing buffers delayed
+an endpoint by 84.6 ps where 15.3 ps was needed, and 1,115 buffers served endpoints that needed
+none. The padding came from the repairs: they read the clock on estimates that price the
+``clk`` trunks 30 to 40 ps slow, and the router kept slack in hand at ends that met the margin.
+
+Lowering the crossings' OCV would need a lower insertion on both sides. The partitions'
+insertion of about 225 ps at SS and the 395 um from the ``clk`` port to the far copy's clock
+pin leave the top's registers at about 360 ps at best, against 412 ps built, for at
+most 5 ps less OCV at FF. The tree therefore keeps its structure, and hold is repaired where
+the clock is known:
+
+* Hold is repaired once, after detailed routing, on the extracted routes, in a session that
+  reads the fast libraries alone and the constraints after the parasitics, as sign-off does.
+  The repair after the tree keeps to setup. At global routing the partition repairs setup and
+  the design rules alone, and the top does not repair at all: after that repair's 31 pin
+  swaps and 269 resized cells, sign-off's gate-level simulation of the top failed in every
+  test although the netlist was proved equal, and the top meets setup by over 50 ps without
+  it. The design rules are repaired on the extracted routes as well.
+* Every extraction of the flow counts the cut resistances that the platform gives its
+  estimates, which sign-off's extraction counts too.
+* The router keeps nothing in hand at ends that already meet the margin.
+* The limit between the clock ports is uncertainty on the crossings alone (above).
+
+The hold margins follow from the gaps measured on the trial builds of release 1.2. Routing now
+takes nothing off the repair's aim, and flat timing reads the copies within 0.1 ps of the
+partition's own sign-off. Sign-off reads 1.1 to 1.3 ps less than the repair's session in the
+partition and 3.1 to 5.8 ps less at the top, most of it on the crossings, whose capture clock
+runs on ``clk`` trunks that sign-off extracts without their wider spacing. The margins stay at
+5 ps in the partition and 8 ps at the top, which keep at least 3.7 and 2.2 ps at sign-off.
+In a session with both corners the fast RVT library also loses the non-unate arcs of the XOR
+and XNOR cells (STA-1122), and the port delays take their reference register from the
+arrivals of both corners. The hold repair's session has neither fault, and ``make arc-gap``
+checks every routed database for an end that the flow's reading would pass and sign-off's
+fail (run record "Fast-corner arcs of the XOR and XNOR cells").
 
 .. list-table:: clock budgets, base figures with extracted wires
    :header-rows: 1
 
    * - item
      - budget
-     - base
-     - run record
-   * - skew within each tree
+     - release 1.2
+   * - skew within each tree, SS
      - 30 ps
-     - 17.8 ps in the partition, 29.1 ps at the top
-     - "Clock tree, routing and sign-off of the partition" and "... of the top"
+     - 15.2 ps in the partition, 26.7 ps among the top's registers
    * - ``clk`` and ``axi_clk`` ports
      - 20 ps either way, outside the block
      - applied in timing
-     -
-   * - registers that cross between ``clk`` and ``axi_clk``
-     - 5 ps between the mean arrivals, at the tree build
-     - 15.0 ps at most
-     - "Clock tree, routing and sign-off of the top"
-   * - partition registers against the top registers beside them
+   * - registers that cross between ``clk`` and ``axi_clk``, SS
      - the 30 ps of the tree
-     - 38 to 43 ps later at SS, over the budget, with no failing path
-     - "Clock tree, routing and sign-off of the top"
+     - 19.6 ps at most
+   * - partition registers against the top registers, SS
+     - the 30 ps of the tree
+     - -11.8 to +16.4 ps
    * - insertion from the ``clk`` pin to the top's registers
      - none, outside the port budgets
-     - 353.6 ps at SS, 210.9 ps at FF
-     - "Clock tree, routing and sign-off of the top"
+     - 412.1 ps at SS, 250.5 ps at FF
 
-The partitions' registers are late because the extracted tree at the top is about 60 ps
-faster than its estimate at the tree build, while the partitions' insertion comes from
-their extracted views. Tapping the partitions' clock pins about 40 ps earlier is open.
+The figures are those of the clock report on the clean sign-off run of release 1.2 (run record
+"Clean sign-off run of release 1.2").
 
 Resets
 ------
@@ -740,7 +800,7 @@ The budget of each memory (see `Memories`_) is then added to that memory's own L
 power, not put in its place. At the top each partition copy counts with the total power of
 the partition's own sign-off run of the same revision.
 
-.. list-table:: power by class at the workload, release 1.1 (mW)
+.. list-table:: power by class at the workload, release 1.2 (mW)
    :header-rows: 1
 
    * - class
@@ -751,23 +811,23 @@ the partition's own sign-off run of the same revision.
    * - clock network
      - 0.95
      - 0.99
-     - 1.39
-     - 1.44
+     - 1.38
+     - 1.43
    * - sequential
      - 1.32
      - 1.38
-     - 1.54
-     - 1.60
+     - 1.53
+     - 1.59
    * - combinational
-     - 1.10
-     - 1.15
-     - 0.68
-     - 0.71
+     - 1.07
+     - 1.12
+     - 0.65
+     - 0.67
    * - standard cells, the three above
-     - 3.38
-     - 3.52
-     - 3.61
-     - 3.75
+     - 3.35
+     - 3.49
+     - 3.56
+     - 3.70
    * - leakage of the standard cells, included above
      - 0.01
      - 0.01
@@ -786,24 +846,27 @@ the partition's own sign-off run of the same revision.
    * - partitions, four copies
      - n/a
      - n/a
-     - 131.76
-     - 136.24
+     - 131.64
+     - 136.12
    * - total
-     - 32.94
-     - 34.06
-     - 169.03
-     - 174.29
-   * - standard cells, release 1.2
-     - release 1.2: to be measured
-     - release 1.2: to be measured
-     - release 1.2: to be measured
-     - release 1.2: to be measured
+     - 32.91
+     - 34.03
+     - 168.85
+     - 174.10
+   * - standard cells, release 1.1
+     - 3.38
+     - 3.52
+     - 3.61
+     - 3.75
 
-The figures are those of the clean sign-off run of release 1.1 (run record "Clean sign-off
-run of release 1.1"). The typical views of the regfiles give each of them about 4.3 mW at
-the workload, nearly all of it internal power, and a bank about 2.2 mW. With their budgets,
-the partition's memories draw 29.6 mW of its 32.9 mW, and its standard cells 3.4 mW. At the
-top, 165.4 mW of the 169.0 mW are the banks and the four partitions.
+The figures are those of the clean sign-off run of release 1.2 (run record "Clean sign-off
+run of release 1.2"), and the last row gives the standard cells of release 1.1 (run record
+"Clean sign-off run of release 1.1"). The typical views of the regfiles give each of them
+about 4.3 mW at the workload, nearly all of it internal power, and a bank about 2.2 mW. With
+their budgets, the partition's memories draw 29.6 mW of its 32.9 mW, and its standard cells
+3.3 mW. At the top, 165.3 mW of the 168.8 mW are the banks and the four partitions. The hold
+repair of release 1.2 took 0.03 mW from the partition's standard cells and 0.06 mW from the
+top's.
 
 The static IR drop of each level is analysed at this total (see `Power grid and layers`_).
 The memories' views are typical-only, so the power and the drop are estimates.
@@ -827,7 +890,10 @@ neighbours on different clock leaves took 598 hold buffers in the partition and 
 top, and hold margins set without a measured gap. What remains is mostly hold padding on the
 regfile and bank inputs and on the crossings from the configuration registers, which the
 macro models and the 20 ps limit between the clocks call for (run record "Routed utilization
-at both levels").
+at both levels"). Release 1.2 repairs hold once on the extracted routes, which took the hold
+buffers from 908 to 396 in the partition and from 3,856 to 1,095 at the top. The outlines
+stay, and the levels route at 51.63% and 51.88% over the L (run record "Clean sign-off run
+of release 1.2").
 
 .. list-table:: sizes
    :header-rows: 1
@@ -986,9 +1052,10 @@ The floorplan, pins, macros and grid stay as they are through the B-stepping, so
 must also carry the current at 800 MHz, which the sign-off runs at 770 MHz do not measure.
 The current rises by at most 1.299 / 1.250 - 1 = 3.9%, if all of it scales with the clock,
 which gave the estimate of about 1.16% at the top and 1.14% in the partition on the first
-outlines. On the outlines of release 1.1 the sign-off drop analysis reads 1.17% at the top
-and 1.02% in the partition at 770 MHz, and 1.21% and 1.05% on the B-stepping databases at
-800 MHz, 2.26% in all against 3% (run record "Clean sign-off run of release 1.1").
+outlines. On the outlines of release 1.1 the sign-off drop analysis of release 1.2 reads
+1.17% at the top and 1.02% in the partition at 770 MHz, and 1.21% and 1.05% on the
+B-stepping databases at 800 MHz, 2.26% in all against 3% (run record "Clean sign-off run of
+release 1.2").
 
 Timing targets
 --------------
