@@ -333,6 +333,78 @@ the macros' typical-only views is an estimate.
      - 0
      - not run
      - run 5 52.4%
+   * - clock and hold, run 1
+     - top, the router keeps nothing in hand
+     - GDS, sign-off timing
+     - 96.3
+     - 0
+     - 3.4
+     - 0
+     - not run
+     - 2,145 hold buffers
+   * - clock and hold, run 6
+     - top, hold repaired once on extracted routes, fast corner alone
+     - GDS, sign-off timing
+     - 90.7
+     - 0
+     - 5.0
+     - 0
+     - not run
+     - 1,092 hold buffers, clock report 36.4 ps
+   * - clock and hold, run 9
+     - top, late clock gates tapped ahead of their feeder
+     - GDS, sign-off timing
+     - 91.9
+     - 0
+     - 5.7
+     - 0
+     - not run
+     - clock report 28.2 ps
+   * - clock and hold, run 12
+     - both levels, cut resistances in every extraction
+     - GDS, whole sign-off (top stopped before DRC)
+     - 52.9 / 117.1
+     - 0
+     - 3.8 / 3.9
+     - 0
+     - partition 0, top not run
+     - top gate-level simulation failed
+   * - clock and hold, run 13
+     - top without the repair at global routing
+     - GDS, sign-off timing and gate-level simulation
+     - 67.3
+     - 0
+     - 3.6
+     - 0
+     - not run
+     - 1,095 hold buffers, clock report 26.7 ps
+   * - B-stepping of release 1.2, partition round 1
+     - partition at 1.250 ns
+     - GDS, sign-off
+     - 37.1
+     - 0
+     - 3.8
+     - 0
+     - 0
+     - 196 cells of 26,624 touched (0.74%)
+   * - B-stepping of release 1.2, top round 1
+     - top at 1.250 ns
+     - GDS, sign-off
+     - 38.1
+     - 0
+     - 3.6
+     - 0
+     - 0
+     - 3 cells of 20,077 touched (0.01%)
+   * - clean sign-off run of release 1.2
+     - both revisions of both levels, commit 118455c
+     - GDS, sign-off of four configurations, own checks, hand-off views
+     - base 52.9 / 67.3, B 37.1 / 38.1 (partition / top)
+     - 0
+     - base 3.8 / 3.6, B 3.8 / 3.6
+     - 0
+     - 0
+     - partition 51.63%, L at 51.88%
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -362,3 +434,7 @@ both the router's checker and the kit's deck.
    2026-12-24-hold-causes
    2026-12-24-fast-corner-arcs
    2026-12-24-partition-setup
+   2026-12-24-clock-and-hold
+   2026-12-24-eco-partition-1-2
+   2026-12-24-eco-top-1-2
+   2026-12-24-clean-signoff-1-2
