@@ -16,6 +16,7 @@ partition_reports := $(partition_work)/reports/asap7/$(partition)/base
 partition_netlist := $(partition_results)/1_2_yosys.v
 partition_synthesized := $(partition_results)/1_synth.odb
 partition_sources := $(or $(VERILOG_FILES),$(wildcard rtl/decoder/*.sv rtl/common/*.sv))
+partition_sdc ?= constraints/$(partition).sdc
 
 # the flow's list of barred cells, with DFFHQx4, which has no scan twin
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
@@ -42,10 +43,10 @@ ci:
 synth: $(partition_synthesized)
 
 # the flow takes the netlist as given, so the database is made again here whenever synthesis runs
-$(partition_synthesized): $(partition_sources) constraints/$(partition).sdc tools/synth.tcl flow/$(partition)/config.mk
+$(partition_synthesized): $(partition_sources) $(partition_sdc) tools/synth.tcl flow/$(partition)/config.mk
 	mkdir -p $(partition_results) $(partition_logs) $(partition_reports)
 	$(partition_flow) $(synthesize) 2>&1 | tee $(partition_logs)/1_2_yosys.log
-	cp constraints/$(partition).sdc $(partition_results)/1_2_yosys.sdc
+	cp $(partition_sdc) $(partition_results)/1_2_yosys.sdc
 	$(partition_flow) do-1_synth
 	mkdir -p $(partition_work)/synth
 	cp $(partition_netlist) $(partition_work)/synth/netlist.v
@@ -93,7 +94,7 @@ partition_libs := $(foreach corner,$(view_corners),$(partition_views)/$(partitio
 
 views: $(partition_views)/$(partition).lef $(partition_libs)
 
-$(partition_views)/$(partition).lef $(partition_libs) &: $(partition_results)/6_final.odb flow/common/views.tcl constraints/$(partition).sdc
+$(partition_views)/$(partition).lef $(partition_libs) &: $(partition_results)/6_final.odb flow/common/views.tcl $(partition_sdc)
 	for corner in $(view_corners); do \
 		VIEW_CORNER=$$corner VIEW_DIR=$(partition_views) VIEW_DATABASE=$(partition_results)/6_final.odb \
 		$(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
@@ -101,6 +102,11 @@ $(partition_views)/$(partition).lef $(partition_libs) &: $(partition_results)/6_
 
 $(partition_results)/6_final.odb:
 	$(MAKE) --no-print-directory final
+
+# the survivor loop's two cycles and the select's reach to both memory columns
+.PHONY: loop-report
+loop-report: $(partition_placed)
+	$(partition_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/report_loop.tcl RUN_LOG_NAME_STEM=3_report_loop
 
 check-floorplan: place
 	$(partition_flow) run RUN_SCRIPT=$(CURDIR)/tests/check_partition_targets.tcl RUN_LOG_NAME_STEM=3_check_targets
@@ -210,6 +216,7 @@ flat-timing:
 	status=0; \
 	for corner in $(timing_corners); do \
 		PLATFORM_DIR=$(platform_dir) TIMING_CORNER=$$corner TIMING_MODES='func scan_shift' \
+		TOP_NAME=$(top) PARTITION_NAME=$(partition) \
 		TOP_LEVEL_DIR=$(top_level) PARTITION_LEVEL_DIR=$(partition_level) TOP_SDC=$(top_sdc) \
 		CLOCK_TREE_BUILT=$(flat_clock_tree) REPORT_DIR=$(flat_timing_dir) \
 		$(timing_shell) tests/timing/flat_timing.tcl 2>&1 | tee $(flat_timing_dir)/$$corner.log || status=1; \
@@ -244,7 +251,7 @@ clock-report:
 	mkdir -p $(clock_report_dir)
 	status=0; \
 	for corner in $(timing_corners); do \
-		PLATFORM_DIR=$(platform_dir) TIMING_CORNER=$$corner \
+		PLATFORM_DIR=$(platform_dir) TIMING_CORNER=$$corner TOP_NAME=$(top) PARTITION_NAME=$(partition) \
 		TOP_LEVEL_DIR=$(top_level) PARTITION_LEVEL_DIR=$(partition_level) TOP_SDC=$(top_sdc) \
 		CLOCK_DATABASE=$(clock_database) CLOCK_SDC=$(clock_sdc) CLOCK_SPEF=$(clock_spef) \
 		REPORT_DIR=$(clock_report_dir) \
@@ -326,3 +333,4 @@ include tests/checks.mk
 include tests/hold_causes.mk
 include tests/arc_gap.mk
 include model/studies.mk
+include l8.mk
