@@ -94,6 +94,13 @@ foreach term [$block getBTerms] {
     }
 }
 
+# width: two copies and a channel must fit the arm of the top's L beside the notch, which the
+# partition's own sign-off, bounding only its area, does not hold
+set width [microns [$die dx]]
+if {$width > $::env(PARTITION_MAX_WIDTH)} {
+    lappend failures [format "die is %.2f um wide, wider than the %.2f um that the top's arm leaves" $width $::env(PARTITION_MAX_WIDTH)]
+}
+
 # macros
 # a regfile's pins are on the left edge of its master; path memories stand on the core's east and west edges
 set core [$block getCoreArea]

@@ -132,7 +132,7 @@ foreach term [$block getBTerms] {
 }
 
 # decoder copies: west arm in R0 with pins south, south arm in MX with pins north
-set partition_master polar_list_decoder
+set partition_master $::env(PARTITION_NAME)
 set arms {
     u_decoder0 {west R0 south}
     u_decoder1 {west R0 south}

@@ -64,7 +64,7 @@ fault_work := $(CURDIR)/build/faults
 fault_top_level ?= $(top_level)
 fault_partition_level ?= $(partition_level)
 expect_failure := tests/faults/expect_failure.sh
-own_check_faults := flat-timing four-state scan-shift vt-share clock-report clock-crossing check-placed check-routed \
+own_check_faults := flat-timing four-state scan-shift vt-share clock-report clock-crossing check-placed check-width check-routed \
 	check-routed-utilization top-check top-check-routed top-check-routed-utilization eco-disturbance \
 	hold-causes arc-gap power-classes
 
@@ -147,6 +147,16 @@ fault-check-placed:
 	$(expect_failure) $(fault_work)/check_placed.log 'does not face the centre' \
 		$(check_make) check-placed partition_check_results=$(fault_work)/check_placed \
 		partition_check_logs=$(fault_work)/check_placed/logs
+
+fault-check-width:
+	rm -rf $(fault_work)/check_width
+	mkdir -p $(fault_work)/check_width
+	cp $(partition_results)/3_place.odb $(partition_results)/3_place.sdc $(fault_work)/check_width/
+	$(check_make) fault-database fault_script=tests/faults/wide_partition.tcl \
+		fault_database=$(fault_work)/check_width/3_place.odb
+	$(expect_failure) $(fault_work)/check_width.log "wider than the" \
+		$(check_make) check-placed partition_check_results=$(fault_work)/check_width \
+		partition_check_logs=$(fault_work)/check_width/logs
 
 fault-check-routed:
 	rm -rf $(fault_work)/check_routed

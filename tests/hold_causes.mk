@@ -3,8 +3,8 @@
 hold_causes_dir ?= build/timing/hold_causes
 hold_causes_top_dir ?= build/signoff/$(top)
 hold_causes_partition_dir ?= build/signoff/$(partition)
-hold_causes_top_sdc ?= constraints/$(top).sdc
-hold_causes_partition_sdc ?= constraints/$(partition).sdc
+hold_causes_top_sdc ?= $(top_sdc)
+hold_causes_partition_sdc ?= $(partition_sdc)
 hold_causes_views ?= $(partition_views)
 hold_causes = PLATFORM_DIR=$(platform_dir) HOLD_VIEWS=$(hold_causes_views) HOLD_REPORT=$(hold_causes_dir)/$(1).txt \
 	HOLD_LEVEL=$(1) HOLD_LEVEL_DIR=$(2) HOLD_SDC=$(3) HOLD_PARTITIONS='$(4)' \

@@ -6,6 +6,8 @@ set design [$block getName]
 set plans {
     polar_list_decoder {clk {0 1 2 3}}
     pdcch_blind_decoder {axi_clk {16} clk {17 18 19}}
+    polar_list_decoder_l8 {clk {0 1 2 3}}
+    pdcch_blind_decoder_l8 {axi_clk {16} clk {17 18 19}}
 }
 if {![dict exists $plans $design]} {
     error "scan stitch: no chain plan for $design"

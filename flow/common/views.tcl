@@ -7,7 +7,7 @@ set libraries [concat $::env($cells) $::env(ADDITIONAL_LIBS)]
 
 # a top reads its partitions by their views of the same corner
 if {[info exists ::env(PARTITION_VIEWS)]} {
-    lappend libraries $::env(PARTITION_VIEWS)/polar_list_decoder_$corner.lib
+    lappend libraries $::env(PARTITION_VIEWS)/$::env(PARTITION_NAME)_$corner.lib
 }
 foreach library $libraries {
     read_liberty $library

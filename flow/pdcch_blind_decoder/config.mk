@@ -16,14 +16,15 @@ export SDC_FILE ?= $(project_dir)/constraints/pdcch_blind_decoder.sdc
 # libraries
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export PARTITION_VIEWS ?= $(project_dir)/build/polar_list_decoder/views
+export PARTITION_NAME ?= polar_list_decoder
+export PARTITION_VIEWS ?= $(project_dir)/build/$(PARTITION_NAME)/views
 bank_lef = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 bank_lib = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-export ADDITIONAL_LEFS = $(bank_lef) $(PARTITION_VIEWS)/polar_list_decoder.lef
+export ADDITIONAL_LEFS = $(bank_lef) $(PARTITION_VIEWS)/$(PARTITION_NAME).lef
 export ADDITIONAL_LIBS = $(bank_lib)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(bank_lib) $(PARTITION_VIEWS)/polar_list_decoder_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(bank_lib) $(PARTITION_VIEWS)/polar_list_decoder_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(bank_lib) $(PARTITION_VIEWS)/$(PARTITION_NAME)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(bank_lib) $(PARTITION_VIEWS)/$(PARTITION_NAME)_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
@@ -69,5 +70,5 @@ export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # GDS, with the partition copies merged in
-export PARTITION_GDS ?= $(project_dir)/build/polar_list_decoder/final/final.gds
+export PARTITION_GDS ?= $(project_dir)/build/$(PARTITION_NAME)/final/final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)

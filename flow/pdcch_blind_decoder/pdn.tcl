@@ -25,5 +25,5 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 -
 add_pdn_connect -grid banks -layers {M4 M5}
 
 # decoder copies: their M6 straps are their supply pins, reached from the M7 straps above
-define_pdn_grid -name decoders -voltage_domains CORE -macro -cells polar_list_decoder -orient {R0 MX} -halo {0.54 0.54 0.54 0.54}
+define_pdn_grid -name decoders -voltage_domains CORE -macro -cells $::env(PARTITION_NAME) -orient {R0 MX} -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid decoders -layers {M6 M7} -cut_pitch {0.078 0.078}

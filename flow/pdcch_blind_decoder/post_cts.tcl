@@ -160,7 +160,7 @@ estimate_parasitics -placement
 # which prices the clk trunks about 30 ps slower than extraction, so the taps are chosen on the
 # extracted tree: the design is routed and extracted once here, and the trial wires are removed
 # again before repair
-set views [open $::env(PARTITION_VIEWS)/polar_list_decoder_slow.lib]
+set views [open $::env(PARTITION_VIEWS)/$::env(PARTITION_NAME)_slow.lib]
 set text [read $views]
 close $views
 if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $text -> template insertions]} {
@@ -185,7 +185,7 @@ proc insertion_at {slew slews insertions} {
 # top registers that feed each partition and take its results
 set partitions {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "polar_list_decoder"} {
+    if {[[$inst getMaster] getName] eq $::env(PARTITION_NAME)} {
         lappend partitions [$inst getName]
     }
 }

@@ -65,12 +65,12 @@ top-picture: $(top_results)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(top_results)/3_place.def \
 	PICTURE=$(top_work)/$(top)_placed.png \
 	$(top_flow) run OPENROAD_EXE=$(shell command -v openroad) \
-		RUN_SCRIPT=$(CURDIR)/flow/$(top)/image.tcl RUN_LOG_NAME_STEM=3_picture
+		RUN_SCRIPT=$(CURDIR)/flow/pdcch_blind_decoder/image.tcl RUN_LOG_NAME_STEM=3_picture
 
 # feed points for the static IR-drop check, where the parent's M8 straps cross the M7 straps
 top-feeds: $(top_results)/3_place.odb
 	DEF_FILE=$(top_results)/3_place.def FEED_POINTS=$(top_work)/place/power_sources.toml \
-	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/$(top)/feed_points.tcl RUN_LOG_NAME_STEM=3_feed_points
+	$(top_flow) run RUN_SCRIPT=$(CURDIR)/flow/pdcch_blind_decoder/feed_points.tcl RUN_LOG_NAME_STEM=3_feed_points
 
 # the later stages start from the placed database as it stands, without placing again
 top_final := $(top_work)/final

@@ -29,6 +29,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # partition (5,712 um2 of cells, taps and regfiles) for 52% utilization
 export DIE_AREA = 0 0 88.56 129.33
 export CORE_AREA = 1.08 1.08 87.48 128.25
+# two copies side by side with a 5.4 um channel in the 186.84 um that the top's 378 um L leaves
+# beside the notch
+export PARTITION_MAX_WIDTH = 90.72
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(partition_dir)/pins.tcl

@@ -52,6 +52,25 @@ foreach inst $path_memories {
 
 # channel buffer on the south edge, pins facing the candidate pins and the centre
 set channel_x [snap [expr {0.51 * $die_width}] $site]
+
+# The first M5 track east of the buffer's pins must lie 6 nm past their inner end, as on the
+# list-5 outline. With a track on the inner end, the vias' enclosures came within end-of-line
+# spacing of the regfile's M4 supply stripes 24 nm further in, and 167 violations were left.
+set m5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_tracks getGridPatternX 0] m5_origin m5_count m5_step
+set pin_end 24
+set track_gap 6
+for {set step 0} {$step < 8} {incr step} {
+    set left [ord::microns_to_dbu $channel_x]
+    set past [expr {($m5_origin - $left - $pin_end) % $m5_step}]
+    if {$past == $track_gap} {
+        break
+    }
+    set channel_x [expr {round(($channel_x - $site) * 1000) / 1000.0}]
+}
+if {$past != $track_gap} {
+    error "no place for the channel buffer within 8 sites of [snap [expr {0.51 * $die_width}] $site] um"
+}
 set channel_y [snap $core_bottom $track]
 place_macro -macro_name [[lindex $channel_buffers 0] getName] -location [list $channel_x $channel_y] -orientation R0 -exact
 

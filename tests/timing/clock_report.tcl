@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load_flat.tcl]
 
-set top pdcch_blind_decoder
-set partition polar_list_decoder
+set top $::env(TOP_NAME)
+set partition $::env(PARTITION_NAME)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(TIMING_CORNER)
 set report_dir $::env(REPORT_DIR)
