@@ -8,7 +8,8 @@ review of the fixed plan. Cases 18 to 21 come from an independent review of the 
 that the implementation made to the plan (list size, extractor without a cache, partial
 sums in flip-flops, an unacknowledged done event, the outlines and port splits). Case 25
 was found by the count of the top's hold buffers by cause (run record "Hold buffers of
-release 1.1 by cause"). The fixes
+release 1.1 by cause"). Cases D1 to D6 come from a review of the plan's section on the list-8
+derivative. The derivative's floorplan as drawn has not yet had a review of its own. The fixes
 are given as built. Every testbench run named below passes on the RTL as committed, and
 run records are named by their titles.
 
@@ -269,6 +270,47 @@ run records are named by their titles.
        clocks alone, which times every crossing exactly as the source latency did.
      - sign-off's ``sdc`` and ``slack`` checks of the top on the changed constraints, and
        ``make hold-causes``, which reports the limit as its own component on the crossings
+
+   * - D1
+     - At list 8 each updated metric drives 15 comparators, each win count adds 15 inputs,
+       each kept slot selects from 16, and the farthest memory pin is about 100 um from the
+       sorter. The list-8 netlist had never been placed, and a third loop cycle would take
+       the decode to about 2,560 cycles against 2,400.
+     - serious
+     - The derivative was placed first at SS with everything in and its loop read from that
+       report: +145.7 and +153.2 ps on the two cycles, +94.3 ps on the select, loads up to
+       104.5 um away. No RTL change was needed, so the list-5 netlists are unchanged.
+     - run record "List-8 derivative: trial placement, outlines and first layouts"
+       (``make loop-report``)
+   * - D2
+     - Both products' views would carry one module name at two list sizes.
+     - serious
+     - The derivative's hardened modules are ``polar_list_decoder_l8`` and
+       ``pdcch_blind_decoder_l8``.
+     - the derivative's sources, written by ``make l8-sources``; the derivative's hand-off
+       views are not yet written
+   * - D3
+     - A partition at the top of its band with the top at 51.5% needs a 239,000 um2 die,
+       above the first top band.
+     - minor
+     - Top band 186,000 to 242,000 um2 in the locked limits.
+     - the top's routed utilization, 52.04% over the L on a 210,681 um2 die
+   * - D4
+     - A partition wider than about 112 um passes its own sign-off and fails only at the top.
+     - minor
+     - The partition's floorplan check bounds its width by the top's arm (110.97 um).
+     - ``make check-placed`` on the derivative (104.76 um) and ``make fault-check-width``
+   * - D5
+     - The growth factor from list 5 to 8 was taken on synthesis area with the regfiles.
+     - minor
+     - The outline is sized from the derivative's routed trial.
+     - run record "List-8 derivative: trial placement, outlines and first layouts"
+       (52.16% once routed)
+   * - D6
+     - The first draft claimed both levels' power density within 5% of the base.
+     - minor
+     - Stated as lower at the top.
+     - sign-off drop of the partition, 1.03%; the top's drop is not yet measured
 
 One review also noted that a list size other than 8 changes the macro count. The design
 keeps one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros, which

@@ -1219,3 +1219,58 @@ at least half a natural LLR unit. When it is a quarter unit they lose about 0.08
 block error rate of 2e-3 (``K`` = 164), about as much as at a list of 8. Noise candidates
 with eight RNTIs give a false alarm in about 2.4e-6 of decodes, against 3.4e-6 to 4.0e-6 at
 a list of 8. No limit is set on either rate.
+
+List-8 derivative
+-----------------
+
+The derivative is a second product at the list size of 8 that the requirements plan. Its
+partition ``polar_list_decoder_l8`` is ``polar_list_decoder`` at ``LIST_SIZE`` 8, and its top
+``pdcch_blind_decoder_l8`` is the released top with four copies of that partition, so the
+block holds 8 + 4 x 9 = 44 macros. The hardened modules carry their own names, so that the
+views of both products can stand in one library. Their RTL and benches are the released ones
+with the module names and the list size changed, written by ``make l8-sources``. The
+derivative keeps the clocks, modes, resets, ports, port budgets, scan chain counts, layers,
+IR split, memory budgets, throughput targets and the 52% rule of the released block. It is
+signed off at 1.299 ns only, and no 800 MHz stepping of it is planned, so it keeps no SLVT
+headroom below the 35% limit.
+
+The partition synthesizes to 41,529 cells, against 26,624 for the released partition, which
+takes the block to about 186,000 cells after synthesis against the requirements' estimate of
+112,000. The locked limits set the partition's cell ceiling at 83,000 and hold the die areas
+to 16,000 to 20,500 um2 for the partition and 186,000 to 242,000 um2 for the top's bounding
+box.
+
+The survivor loop was read on the first placement at SS with scan, clock gates, OCV and
+uncertainty in. Both of its cycles keep over 145 ps and the registered select over 94 ps,
+with the select's loads up to 104.5 um away, so the partition's RTL is unchanged (run record
+"List-8 derivative: trial placement, outlines and first layouts").
+
+.. list-table:: derivative sizes
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition cells and taps, routed
+     - 6,948.9 um2
+   * - partition regfiles, 8 x 8.36 x 28.0 + 8.36 x 33.6
+     - 2,153.5 um2
+   * - partition core, 102.6 x 170.1 um (1,940 sites by 630 rows)
+     - 17,452 um2, 52.16% once routed
+   * - partition die, 104.76 x 172.26 um
+     - 18,046 um2
+   * - top cells and taps, routed
+     - 3,654.1 um2
+   * - top L, three quarters of the 456.84 um square core
+     - 156,527 um2, 52.04% once routed
+   * - top die, 459 um square
+     - 210,681 um2
+
+The partition keeps the released arrangement: eight path memories in two mirrored columns of
+four on the west and east edges, 28.08 um apart with pins facing the centre, the channel LLR
+buffer on the south pin edge, and the sorter, survivor control and CRC checkers between the
+columns. The channel buffer stands where the first M5 track past its pins lies 6 nm beyond
+their inner end, as on the released outline. The top keeps the released regions, pin spans,
+bank columns and strip along the south arm on the larger L. Two copies and a 5.4 um channel
+take 214.9 um of the 227.34 um that an arm leaves beside the notch, and the partition's
+floorplan check fails any die wider than 110.97 um. The grids, layers and feed points follow
+the released rules, and the feed points are written for the larger L.

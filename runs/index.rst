@@ -405,6 +405,42 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - partition 51.63%, L at 51.88%
+   * - list-8 trial placement
+     - list-8 partition
+     - placement
+     - +88.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,840.8 (cells and taps)
+   * - list-8 partition runs 1 to 3
+     - list-8 partition
+     - detailed route (1 clean; 2 and 3 stopped at extraction)
+     - +29.6 (run 1)
+     - 0
+     - +5.8 (run 1)
+     - 0
+     - 0, 3, 167
+     - 6,932.7
+   * - list-8 partition run 4
+     - list-8 partition
+     - sign-off, 28 passed, record open
+     - +53.3
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 6,948.9
+   * - list-8 top run 1
+     - list-8 top
+     - routed, sign-off started
+     - +70.1 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0
+     - 3,654.1
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -438,3 +474,4 @@ both the router's checker and the kit's deck.
    2026-12-24-eco-partition-1-2
    2026-12-24-eco-top-1-2
    2026-12-24-clean-signoff-1-2
+   2026-12-24-list-8-layout

@@ -36,6 +36,17 @@ the sign-off command run to the end on all four configurations (run record "Clea
 run of release 1.2"): they pass on all four, with `lock` checked. **Release 1.1** still builds from commit `b1cf746`
 and **release 1.0** from commit `f67539d`.
 
+**List-8 derivative (release 2.0, not declared).** A second product at the list size of 8,
+`polar_list_decoder_l8` and `pdcch_blind_decoder_l8` with 44 macros, is under way at 1.299 ns
+only (specification, chapter List-8 derivative). Its sources are the released ones with the
+module names and list size changed (`make l8-sources`), and `make l8/TARGET` runs any target
+under its names. The partition routes at 52.16% on 104.76 x 172.26 um, and its first
+sign-off run passed 28 checks, with only `record` open (setup +53.3 ps, hold +0.9 ps, IR
+1.03%); the top routes at 52.04% over a 459 um L (run record "List-8 derivative: trial
+placement, outlines and first layouts"). The derivative is **not signed off**: no clean run
+of it has been made, its top's sign-off and the project's own checks on it are open, and its
+rows stand in `signoff/pending`.
+
 RTL freeze is declared at commit `0145e60`. The base routed databases are built by the RTL,
 constraints and flow scripts of commit `118455c`; they stay as they are, and the B-stepping
 is a scripted stage on them (`eco/`).
@@ -75,6 +86,13 @@ size from the first synthesis"). The block as built has 8 + 4 x (5 + 1) = 32 mac
 cells (4 x 26,624 + 20,077) in the clean run.
 
 ## Open items
+
+- The list-8 derivative is not signed off (see Status and `signoff/pending`): no clean run,
+  no `make` target that builds and signs it off in one step, no hand-off views, no review of
+  its floorplan as drawn, and its vectors, benches, studies, mutants and coverage at list 8
+  are not yet committed beside the released ones.
+- The released partition's layout was not rebuilt after the macro script's channel-buffer
+  rule, which computes no step for the released outline.
 
 - The top's gate-level simulation failed in every test after the repair at global routing
   (31 pin swaps, 269 resized cells), although the netlist was proved equal. The top now
