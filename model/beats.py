@@ -59,9 +59,9 @@ def result_cycles(code, result, list_size=LIST_SIZE):
     return finish + 1 + assembly, assembly
 
 
-def result_beats(candidate):
+def result_beats(candidate, list_size=LIST_SIZE):
     result = candidate.result
-    cycles, _ = result_cycles(polar_code(candidate.K, candidate.E, candidate.N), result)
+    cycles, _ = result_cycles(polar_code(candidate.K, candidate.E, candidate.N), result, list_size)
     header = candidate.tag | candidate.first_cce << 16 | candidate.A << 44 | min(cycles, 4095) << 52
     if not result.passed:
         return [header]

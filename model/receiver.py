@@ -194,8 +194,8 @@ def decode_candidates(found, list_size=LIST_SIZE, llr_bits=7, metric_bits=12):
     return found
 
 
-def search(beats, config):
+def search(beats, config, list_size=LIST_SIZE):
     words = ingest(beats, config)
     if words is None:
         raise ValueError("the beats do not complete a CORESET")
-    return decode_candidates(candidates(words, config))
+    return decode_candidates(candidates(words, config), list_size)
