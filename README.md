@@ -88,9 +88,14 @@ cells (4 x 26,624 + 20,077) in the clean run.
 ## Open items
 
 - The list-8 derivative is not signed off (see Status and `signoff/pending`): no clean run,
-  no `make` target that builds and signs it off in one step, no hand-off views, no review of
-  its floorplan as drawn, and its vectors, benches, studies, mutants and coverage at list 8
-  are not yet committed beside the released ones.
+  no `make` target that builds and signs it off in one step, no hand-off views and no review
+  of its floorplan as drawn. Its vectors at list 8 (`make cases`) and its four-state benches
+  are in; its partition's bench, coverage and mutants pass in the sign-off command (28 of 30,
+  17 of 20 in control), and the top's gate-level simulation passes its 24 runs in the first
+  sign-off run of its top. The reference model's studies at list 8 are not yet stated.
+- The change of the repair at global routing that made the released top's gate-level
+  simulation fail is still not traced: the repaired netlist was rebuilt and its simulation
+  started, and no result was in when this was written.
 - The released partition's layout was not rebuilt after the macro script's channel-buffer
   rule, which computes no step for the released outline.
 
