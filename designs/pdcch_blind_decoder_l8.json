@@ -102,7 +102,7 @@
     "fakeram_256x64",
     "fakeregfile_64x64",
     "fakeregfile_128x64",
-    "polar_list_decoder"
+    "polar_list_decoder_l8"
   ],
   "platform": "asap7",
   "flow": {

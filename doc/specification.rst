@@ -1274,3 +1274,16 @@ bank columns and strip along the south arm on the larger L. Two copies and a 5.4
 take 214.9 um of the 227.34 um that an arm leaves beside the notch, and the partition's
 floorplan check fails any die wider than 110.97 um. The grids, layers and feed points follow
 the released rules, and the feed points are written for the larger L.
+
+The reference model's studies were repeated at a list size of 8 (``make studies-l8``), with
+the seeds of the list-5 runs, 500,000 noise candidates a shape and 100,000 blocks a point,
+half the list-5 count. The list of 8 reaches a block error rate of 1e-2 about 0.15 dB earlier
+than the list of 5 at ``K`` = 164 and about 0.25 dB earlier at ``K`` = 40. When one ingest LSB
+is a quarter of a natural LLR unit, 7-bit decoder LLRs lose about 0.12 dB against 8 bits at
+a block error rate of 2e-3 (``K`` = 164), against 0.08 dB at the list of 5, and at half a
+unit they lose nothing measurable. Noise candidates with eight RNTIs give a false alarm in
+3.8e-6 of decodes, against 2.4e-6 at the list of 5, because more unmarked paths reach the
+last bit (0.031 against 0.020 a decode). The decode schedule does not depend on the list
+size. The testbenches at list 8 measure 2,008 to 2,015 decode cycles (2,400 allowed) and 456
+cycles a candidate in the workload (600 allowed), against 2,008 to 2,012 and 447 at list 5.
+No limit is set on the error or false-alarm rates.

@@ -7,6 +7,7 @@ import argparse
 import sys
 from pathlib import Path
 
+from .decoder import LIST_SIZE
 from .polar import FROZEN
 from .polar import polar_code
 from .receiver import search
@@ -48,6 +49,7 @@ def decode_cycles(code, latency, stop_position=-1):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--latencies", type=int, nargs="+", default=[0, 1, 2])
+    parser.add_argument("--list-size", type=int, default=LIST_SIZE)
     arguments = parser.parse_args()
 
     print("N | K | E | " + " | ".join(f"latency {latency}" for latency in arguments.latencies))
@@ -59,9 +61,9 @@ def main():
 
     # sustained workload, early stops included
     case = read_top_case(SUSTAINED)
-    found = search(case.beats, configuration(case))
+    found = search(case.beats, configuration(case), arguments.list_size)
     print()
-    print("sustained workload, decodes:", len(found))
+    print(f"sustained workload at list size {arguments.list_size}, decodes:", len(found))
     for latency in arguments.latencies:
         total = 0
         longest = 0
