@@ -1275,9 +1275,9 @@ take 214.9 um of the 227.34 um that an arm leaves beside the notch, and the part
 floorplan check fails any die wider than 110.97 um. The grids, layers and feed points follow
 the released rules, and the feed points are written for the larger L.
 
-The reference model's studies were repeated at a list size of 8 (``make studies-l8``), with
-the seeds of the list-5 runs, 500,000 noise candidates a shape and 100,000 blocks a point,
-half the list-5 count. The list of 8 reaches a block error rate of 1e-2 about 0.15 dB earlier
+The reference model's studies were repeated at a list size of 8 (``make studies-l8
+studies_l8_blocks=100000``), with the seeds of the list-5 runs, 500,000 noise candidates a
+shape and 100,000 blocks a point, half the list-5 count, to keep the run under half an hour. The list of 8 reaches a block error rate of 1e-2 about 0.15 dB earlier
 than the list of 5 at ``K`` = 164 and about 0.25 dB earlier at ``K`` = 40. When one ingest LSB
 is a quarter of a natural LLR unit, 7-bit decoder LLRs lose about 0.12 dB against 8 bits at
 a block error rate of 2e-3 (``K`` = 164), against 0.08 dB at the list of 5, and at half a

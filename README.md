@@ -92,7 +92,8 @@ cells (4 x 26,624 + 20,077) in the clean run.
   of its floorplan as drawn. Its vectors at list 8 (`make cases`) and its four-state benches
   are in; its partition's bench, coverage and mutants pass in the sign-off command (28 of 30,
   17 of 20 in control), and the top's gate-level simulation passes its 24 runs in the first
-  sign-off run of its top. The reference model's studies at list 8 are not yet stated.
+  sign-off run of its top. The reference model's studies at list 8 are stated beside list 5 in the specification,
+  chapter List-8 derivative.
 - The change of the repair at global routing that made the released top's gate-level
   simulation fail is still not traced: the repaired netlist was rebuilt and its simulation
   started, and no result was in when this was written.
