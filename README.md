@@ -94,6 +94,14 @@ cells (4 x 26,624 + 20,077) in the clean run.
   17 of 20 in control), and the top's gate-level simulation passes its 24 runs in the first
   sign-off run of its top. The reference model's studies at list 8 are stated beside list 5 in the specification,
   chapter List-8 derivative.
+- Weaknesses found at list 8: the slot index checker cannot fire there, because every 3-bit
+  index names one of the 8 slots; the top's four-state check passes with the partition's
+  ungated result reset planted, which only the partition's own check catches (not checked at
+  list 5); new surviving mutants (partition 99 in `survivor_control`, top 5 in `crc_checker`
+  and 96 in `survivor_control`) leave the top at exactly 26 of 30.
+- The first sign-off run of the derivative's top failed its `design` check, because the design
+  description named the released partition as the macro; the description is corrected and
+  the check has not been run again.
 - The change of the repair at global routing that made the released top's gate-level
   simulation fail is still not traced: the repaired netlist was rebuilt and its simulation
   started, and no result was in when this was written.
