@@ -100,8 +100,9 @@ cells (4 x 26,624 + 20,077) in the clean run.
   list 5); new surviving mutants (partition 99 in `survivor_control`, top 5 in `crc_checker`
   and 96 in `survivor_control`) leave the top at exactly 26 of 30.
 - The first sign-off run of the derivative's top failed its `design` check, because the design
-  description named the released partition as the macro; the description is corrected and
-  the check has not been run again.
+  description named the released partition as the macro; with the description corrected the
+  check passes (14 of 14, in CI's `l8_lock_design` step), and the whole top run has not been
+  repeated.
 - The change of the repair at global routing that made the released top's gate-level
   simulation fail is still not traced: the repaired netlist was rebuilt and its simulation
   started, and no result was in when this was written.
