@@ -99,10 +99,21 @@ derivative yet, which a recorded clean run adds.
 Sign-off reads 2.2 ps less hold than the flow's report, so 0.9 ps of the 5 ps margin
 remains. Power is 49.5 mW against the plan's estimate of about 50 mW.
 
+Sign-off of the top
+-------------------
+
+The top's first sign-off run had not ended when this record was written. By then lock, size,
+structure, equiv, rtl, bench, coverage, gatesim (24 of 24), placement, mutants, lvs, power,
+electrical, parasitics, slack (36 of 36), corners, grid, crossings, exceptions, clocks,
+constrained and sdc had passed. ``design`` failed (13 of 14), because the top's design
+description named the released partition among its macros; with that corrected, the check
+passes (14 of 14), and the run was not repeated.
+
 Not done
 --------
 
-The top's sign-off run was started and had not ended when this record was written. No clean
+The top's sign-off run had not ended when this record was written (its drop and DRC checks
+among what remained). No clean
 run of the derivative from an empty build has been made, the derivative's own checks (flat
 timing, clock report, scan shift, four-state, hold causes, power by class, arc gap, SLVT
 share, slot index) have not been run on these layouts, and no hand-off views of the
