@@ -475,3 +475,4 @@ both the router's checker and the kit's deck.
    2026-12-24-eco-top-1-2
    2026-12-24-clean-signoff-1-2
    2026-12-24-list-8-layout
+   2026-12-24-top-gate-simulation

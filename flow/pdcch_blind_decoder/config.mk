@@ -57,8 +57,9 @@ export CONSTRAINTS_FILE ?= $(SDC_FILE)
 export PRE_CTS_TCL = $(top_dir)/pre_cts.tcl
 export POST_CTS_TCL = $(top_dir)/post_cts.tcl
 # No repair at global routing: setup is met by over 50 ps without it, and the design rules and hold
-# are repaired on the extracted routes. After its 31 pin swaps and 269 resized cells sign-off's
-# gate-level simulation failed in every test, although the netlist was proved equal.
+# are repaired on the extracted routes. One of its pin swaps made sign-off's simulator drop a
+# shared term from its run-time code, although the netlist was correct (run record "Gate-level
+# simulation of the top after the repair at global routing").
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(project_dir)/flow/common/route_repair.tcl
 # Hold is repaired once the routes are extracted, so routing takes nothing off the aim. In the

@@ -103,9 +103,14 @@ cells (4 x 26,624 + 20,077) in the clean run.
   description named the released partition as the macro; with the description corrected the
   check passes (14 of 14, in CI's `l8_lock_design` step), and the whole top run has not been
   repeated.
-- The change of the repair at global routing that made the released top's gate-level
-  simulation fail is still not traced: the repaired netlist was rebuilt and its simulation
-  started, and no result was in when this was written.
+- The top's gate-level simulation after the repair at global routing is traced (run record
+  "Gate-level simulation of the top after the repair at global routing"): one pin swap of an
+  XNOR2 in the ingest put a term in the same operand order as the opener decode, and the
+  simulator that sign-off builds its model with computed that shared term only at time zero.
+  The netlist was correct; a rebuild of the same model without that optimization and the
+  project's own simulator both pass. The released netlists of both levels and revisions carry
+  no such term. The top keeps the repair out as in release 1.2; a repair without pin swaps
+  passed the simulation but was not routed or signed off.
 - The released partition's layout was not rebuilt after the macro script's channel-buffer
   rule, which computes no step for the released outline.
 
