@@ -114,10 +114,6 @@ cells (4 x 26,624 + 20,077) in the clean run.
 - The released partition's layout was not rebuilt after the macro script's channel-buffer
   rule, which computes no step for the released outline.
 
-- The top's gate-level simulation failed in every test after the repair at global routing
-  (31 pin swaps, 269 resized cells), although the netlist was proved equal. The top now
-  leaves that repair out and passes; which of those changes the simulation reacts to was not
-  traced (run record "Clock and hold repair of release 1.2").
 - The router's hold repair adds about twice the buffers in a session with the fast corner
   alone as in one with both corners, for the same endpoints and slacks; the cause was not
   found. Sign-off reads 3.1 to 5.8 ps less hold than the flow at the top, most of it on the
