@@ -113,7 +113,6 @@ cells (4 x 26,624 + 20,077) in the clean run.
   passed the simulation but was not routed or signed off.
 - The released partition's layout was not rebuilt after the macro script's channel-buffer
   rule, which computes no step for the released outline.
-
 - The router's hold repair adds about twice the buffers in a session with the fast corner
   alone as in one with both corners, for the same endpoints and slacks; the cause was not
   found. Sign-off reads 3.1 to 5.8 ps less hold than the flow at the top, most of it on the
