@@ -102,18 +102,26 @@ remains. Power is 49.5 mW against the plan's estimate of about 50 mW.
 Sign-off of the top
 -------------------
 
-The top's first sign-off run had not ended when this record was written. By then lock, size,
-structure, equiv, rtl, bench, coverage, gatesim (24 of 24), placement, mutants, lvs, power,
-electrical, parasitics, slack (36 of 36), corners, grid, crossings, exceptions, clocks,
-constrained and sdc had passed. ``design`` failed (13 of 14), because the top's design
-description named the released partition among its macros; with that corrected, the check
-passes (14 of 14), and the run was not repeated.
+The top's first sign-off run took 55 minutes at eight threads. 27 checks passed, among them
+gatesim (24 of 24), slack (36 of 36), clocks, ir, drc, lvs and routing. Three failed:
+``design``, because the top's design description named the released partition among its
+macros (corrected afterwards, and the check then passes, 14 of 14); ``levels``, because the
+partition's own report says FAIL for its missing ``record`` row; and ``record``.
+
+.. code-block:: text
+
+   figures: bench_cycles_per_candidate=456 bench_decode_cycles=2012 synth_cells=16586
+   die_area_um2=2.1068e+05 power_mw=235.4 period_ns=1.299 setup_slack_ns=0.086856
+   hold_slack_ns=0.003773 ir_drop_pct=1.30 mutants_percent=86.7 control_mutants_percent=85.0
+   SIGNOFF FAIL pdcch_blind_decoder_l8 (not signed off): 27 passed; failed: design, levels, record
+
+The drop of 1.30% at the top and 1.03% in the partition add to 2.33% against 3%. Power is
+235.4 mW against the plan's estimate of about 236 mW.
 
 Not done
 --------
 
-The top's sign-off run had not ended when this record was written (its drop and DRC checks
-among what remained). No clean
+No clean
 run of the derivative from an empty build has been made, the derivative's own checks (flat
 timing, clock report, scan shift, four-state, hold causes, power by class, arc gap, SLVT
 share, slot index) have not been run on these layouts, and no hand-off views of the
