@@ -58,3 +58,40 @@ l8_make = $(MAKE) --no-print-directory partition=$(l8_partition) top=$(l8_top) \
 # any target of the released product under the derivative's names, such as make l8/final
 l8/%:
 	$(l8_make) $*
+
+# The derivative from a clean checkout to GDS, the sign-off command on both of its levels, the
+# project's own checks and its hand-off views. It is signed off at 1.299 ns only: no B-stepping.
+# make signoff keeps building the released product; each target fits one session.
+l8_check_variables := four_state_partition_files=tests/four_state/partition_l8.f \
+	four_state_top_files=tests/four_state/top_l8.f slvt_limit=35 \
+	power_folders='build/signoff/$(l8_partition) build/signoff/$(l8_top)' \
+	power_classes_file=build/power_classes_l8.txt index_check_work=build/index_check_l8 \
+	flat_timing_dir=build/timing/flat_l8 clock_report_dir=build/timing/clocks_l8 \
+	hold_causes_dir=build/timing/hold_causes_l8
+l8_own_checks := $(own_checks) check-placed slot-index-check power-classes
+
+.PHONY: signoff-l8 own-checks-l8 release-l8
+
+own-checks-l8:
+	status=0; \
+	for check in $(l8_own_checks); do \
+		$(l8_make) $(l8_check_variables) $$check || { echo "own check $$check of the derivative failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-l8:
+	$(l8_make) final views top-final
+	status=0; \
+	signoff run signoff/$(l8_partition).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(l8_top).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-l8 || status=1; \
+	$(l8_make) handoff-base || status=1; \
+	exit $$status
+
+# the release bars on both derivative configurations, once make signoff-l8 has built them
+release-l8:
+	status=0; \
+	for config in $(l8_partition) $(l8_top); do \
+		signoff run signoff/$$config.toml -j $(NUM_CORES) --release || status=1; \
+	done; \
+	exit $$status
