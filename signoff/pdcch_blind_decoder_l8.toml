@@ -51,3 +51,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low"
+
+# the project's own floorplan check, seen to fail on a turned partition copy
+[[fault]]
+name = "turned_decoder"
+build = "tests/faults/turn_decoder.sh build/pdcch_blind_decoder_l8/results/asap7/pdcch_blind_decoder_l8/base/3_place.def"
+command = "make l8/top-check-def"
+says = "u_decoder3 is in R0, not MX"
+needs = ["build/pdcch_blind_decoder_l8/results/asap7/pdcch_blind_decoder_l8/base/3_place.def"]

@@ -5,7 +5,7 @@
 set -euo pipefail
 
 def=$1
-pattern='^\( *- u_decoder3 polar_list_decoder + FIXED ( [0-9]* [0-9]* )\) FS ;'
+pattern='^\( *- u_decoder3 polar_list_decoder[_a-z0-9]* + FIXED ( [0-9]* [0-9]* )\) FS ;'
 if [ "$(grep -c "$pattern" "$def")" -ne 1 ]; then
     echo "u_decoder3 is not placed in FS in $def"
     exit 1
