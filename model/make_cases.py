@@ -48,6 +48,7 @@ class Transmission:
     gain_db: float = 0.0
     n_rnti: int = None
     expect: bool = True
+    payload_seed: int = None
 
 
 @dataclass
@@ -110,7 +111,8 @@ def build_top(name, description, config, transmissions, es_n0_db, seed, ingest=N
     grid = transmitter.ResourceGrid(config)
     sent = {}
     taken = set()
-    for item in sorted(transmissions, key=lambda item: -item.level):
+    # transmissions with their own payload seed come last and leave the draws of the others as they were
+    for item in sorted(transmissions, key=lambda item: (item.payload_seed is not None, -item.level)):
         space = config.search_spaces[item.space]
         level_code = LEVELS.index(item.level)
         count = space.counts[level_code]
@@ -125,7 +127,8 @@ def build_top(name, description, config, transmissions, es_n0_db, seed, ingest=N
             raise ValueError(f"{name}: no free candidate for {item}")
         item.m = m
         taken.update(range(first, first + item.level))
-        payload = rng.integers(0, 2, size=space.sizes[item.size_index])
+        payload_rng = rng if item.payload_seed is None else np.random.default_rng(item.payload_seed)
+        payload = payload_rng.integers(0, 2, size=space.sizes[item.size_index])
         n_rnti = item.n_rnti
         if n_rnti is None:
             n_rnti = config.c_rnti if space.scrambled else 0
@@ -402,8 +405,22 @@ def knee_case():
     sent = [Transmission(0, 4, rnti=0x2468, gain_db=-6.0, expect=None) for _ in range(8)]
     sent += [Transmission(1, 2, rnti=0x2468, gain_db=-2.5, expect=None) for _ in range(8)]
     sent += [Transmission(1, 1, rnti=0x2468, gain_db=1.0, expect=None) for _ in range(6)]
-    return ("DCIs near the knee, most won by a path that held the second list slot", config, sent,
-            0.0, 303)
+
+    # List 8 adds DCIs in CCEs that the draw above leaves free. Their payloads have seeds of their
+    # own, so the draw above is unchanged. The seeds of the DCIs that round-robin hands to the
+    # fourth decoder were chosen by a search for winners whose ancestors held the list slots
+    # that faults in one path of that decoder would corrupt.
+    description = "DCIs near the knee, most won by a path that held the second list slot"
+    if list_size != LIST_SIZE:
+        description = "DCIs near the knee in four spaces, most won by a path that held the second list slot"
+        config.search_spaces[2] = space((6, 5, 5, 0, 0), 0x01, (40, 0), ue=True)
+        config.search_spaces[3] = space((4, 2, 2, 0, 0), 0x01, (40, 0), ue=True)
+        gains = {1: 1.0, 2: -2.5, 4: -6.0}
+        added = [(2, 1, 1, 7000), (2, 2, 1, 16), (2, 2, 3, 7002), (2, 4, 0, 12), (2, 4, 2, 7004), (2, 4, 3, 7005),
+                 (2, 4, 4, 13), (3, 1, 3, 137), (3, 4, 1, 196)]
+        sent += [Transmission(s, level, m, rnti=0x2468, gain_db=gains[level], expect=None, payload_seed=seed)
+                 for s, level, m, seed in added]
+    return (description, config, sent, 0.0, 303)
 
 
 def knee_copies_case():
@@ -416,8 +433,17 @@ def knee_copies_case():
     for s in (1, 2):
         sent += [Transmission(s, 2, rnti=0x2468, gain_db=-2.5, expect=None) for _ in range(4)]
         sent += [Transmission(s, 1, rnti=0x2468, gain_db=1.0, expect=None) for _ in range(4)]
-    return ("24 DCIs near the knee at levels 1, 2 and 4 in three spaces",
-            config, sent, 0.0, 307)
+
+    # list 8 only, as in knee_case
+    description = "24 DCIs near the knee at levels 1, 2 and 4 in three spaces"
+    if list_size != LIST_SIZE:
+        description = "29 DCIs near the knee at levels 1, 2 and 4 in four spaces"
+        config.search_spaces[3] = space((5, 1, 5, 1, 0), 0x01, (40, 0), ue=True)
+        gains = {1: 1.0, 4: -6.0}
+        added = [(1, 1, 7000), (1, 2, 7001), (1, 3, 73), (4, 1, 363), (4, 2, 7004)]
+        sent += [Transmission(3, level, m, rnti=0x2468, gain_db=gains[level], expect=None, payload_seed=seed)
+                 for level, m, seed in added]
+    return (description, config, sent, 0.0, 307)
 
 
 def punctured_case():
