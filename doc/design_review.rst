@@ -9,8 +9,9 @@ that the implementation made to the plan (list size, extractor without a cache, 
 sums in flip-flops, an unacknowledged done event, the outlines and port splits). Case 25
 was found by the count of the top's hold buffers by cause (run record "Hold buffers of
 release 1.1 by cause"). Cases D1 to D6 come from a review of the plan's section on the list-8
-derivative. The derivative's floorplan as drawn has not yet had a review of its own. The fixes
-are given as built. Every testbench run named below passes on the RTL as committed, and
+derivative. Cases F1 to F9 come from an independent review of that section's floorplan, as a
+change to the plan, by a reviewer who had only the requirements and the plan. The fixes are
+given as built. Every testbench run named below passes on the RTL as committed, and
 run records are named by their titles.
 
 .. list-table::
@@ -287,8 +288,8 @@ run records are named by their titles.
      - serious
      - The derivative's hardened modules are ``polar_list_decoder_l8`` and
        ``pdcch_blind_decoder_l8``.
-     - the derivative's sources, written by ``make l8-sources``; the derivative's hand-off
-       views are not yet written
+     - the derivative's sources, written by ``make l8-sources``, and its hand-off views
+       from ``make signoff-l8``, which carry those names
    * - D3
      - A partition at the top of its band with the top at 51.5% needs a 239,000 um2 die,
        above the first top band.
@@ -310,7 +311,96 @@ run records are named by their titles.
      - The first draft claimed both levels' power density within 5% of the base.
      - minor
      - Stated as lower at the top.
-     - sign-off drop of the partition, 1.03%; the top's drop is not yet measured
+     - sign-off drop of the derivative, 1.03% in the partition and 1.30% at the top (run
+       record "Clean sign-off run of the list-8 derivative")
+
+   * - F1
+     - The section's partition width of about 110 um does not close against the arm:
+       463 / 2 - 1.08 = 230.4 um less a 5.4 um channel leaves 112.5 um a partition, and
+       109.2 um with the 12 um channel allowed. The arm also shrinks with the partitions,
+       since the top is drawn at 52%, and a partition die under about 17,600 um2 would
+       leave a square top 5.6 um too narrow for two 110 um partitions.
+     - minor
+     - The width limit is taken from the built top, (227.34 - 5.4) / 2 = 110.97 um, and the
+       top stays a square. The partition, 104.76 um wide on an 18,046 um2 die, fits the
+       arm with 12.4 um to spare, and a rebuilt partition that grows wider fails its own
+       floorplan check.
+     - ``make check-placed`` and ``make check-routed`` on the derivative, ``make
+       fault-check-width``, and the top's floorplan check (channels 0 to 12 um)
+   * - F2
+     - The select still reaches about 46 um from a copy beside a column to the partial sums
+       and CRC state between the columns, and read data may cross both columns (up to about
+       175 um between memory pins) where paths read each other's memories.
+     - minor
+     - The select was not duplicated. The trial placement read it at +94.3 ps with its
+       loads up to 104.5 um away, and the routed partition meets setup at SS with every
+       path in, memory reads included.
+     - run record "List-8 derivative: trial placement, outlines and first layouts" (``make
+       loop-report``), and sign-off's ``slack`` on the derivative partition
+   * - F3
+     - Select copies made in RTL need a keep attribute and a region, and must not change the
+       list-5 netlist.
+     - minor
+     - No copy was made and the RTL is unchanged, so the list-5 netlists are untouched.
+     - the derivative's sources, generated from the released RTL by ``make l8-sources``
+       and checked current in CI
+   * - F4
+     - The section leaves open the columns' vertical position, the channel buffer's place
+       and orientation, macro orientations and halos, the partition's pin range, the place
+       of the processing elements, the west arm's spare height and the top's scaled pin
+       ranges.
+     - minor
+     - The specification's chapter "List-8 derivative" states the outline, columns, pitch,
+       orientation and the channel buffer's rule. Pin ranges and the top's regions follow
+       the released rules on the larger L. The processing elements are placed freely
+       between the columns.
+     - the partition's floorplan check (columns, orientation, pins facing the centre, width,
+       layers) and the top's floorplan check (notch, pins, partitions, banks, layers) on
+       the derivative's placed and routed databases
+   * - F5
+     - Over 1,100 nets enter the space between the columns, which holds most of the logic
+       (up to 70% local density), and no density limit or keep-out is stated at the memory
+       pin edges.
+     - minor
+     - None beyond the 52% rule. The routed partition's global route ends with 5 gcell
+       edges over their adjusted capacity by one track each, all with free tracks, and
+       detailed routing ends clean.
+     - the derivative partition's global and detailed routing logs, and sign-off's ``drc``
+   * - F6
+     - Hold at the regfile pins rests on typical-only views, and hold buffers land at the
+       crowded pin edge.
+     - minor
+     - The regfiles carry twice the cells' derate (0.90 and 1.10), as in the released
+       block, and the fast-corner hold at their pins is an estimate. Hold is repaired on
+       extracted routes.
+     - sign-off's ``slack`` on both derivative levels (hold +0.9 ps in the partition at FF),
+       flat timing and ``make hold-causes`` on the derivative
+   * - F7
+     - The 50 mW partition figure holds only with each regfile's Liberty power and its
+       budget both counted, and a partition fed at every M6 pin would read a low drop.
+     - minor
+     - Power and drop are counted as in the released block, each memory at its Liberty
+       power with its budget added, so the figures are estimates and stated as such. The
+       partition's drop is sign-off's analysis with its 32 M6 supply stripes as ideal
+       sources, as in the released partition; the top's M7 straps cross every one of those
+       stripes, at the top's 3.6 um pitch, but the partition's analysis does not model them.
+       The top's drop is fed where the parent's M8 straps cross its M7 straps.
+     - ``make power-classes`` on the derivative and sign-off's ``ir`` on both levels
+   * - F8
+     - Port budgets counted from the mean clock arrival could relax the budgets, and the
+       farthest copy's clock pin is about 300 um from the block's clock pin.
+     - minor
+     - The derivative keeps the released constraints, whose budgets count from the mean
+       arrival at the registers as sign-off counts them.
+     - sign-off's ``slack`` on both levels, and flat timing across both levels in both
+       modes at SS and FF
+   * - F9
+     - The cell ceiling of 83,000 is 76 under twice the trial synthesis, the top's 3,950
+       um2 is not derived and the 12% range has no stated basis.
+     - minor
+     - Kept as locked. The routed figures replace the estimates (6,948.9 um2 a partition,
+       3,654.1 um2 at the top).
+     - the derivative's routed area reports and sign-off's ``size``
 
 One review also noted that a list size other than 8 changes the macro count. The design
 keeps one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros, which

@@ -54,12 +54,10 @@ B-stepping are those of the base. Uncertainty, derates, corners and the port sha
 unchanged. Each round's WNS and its count of touched cells are handed over with the ECO
 scripts and the second GDS set.
 
-The base revision of both levels is routed to GDS, and the whole sign-off run of each level
-gives SIGNOFF PASS. Flat timing across the hierarchy, the clock report and the SLVT share
-of the base pass as well (run records "Clock tree, routing and sign-off of the partition"
-and "Clock tree, routing and sign-off of the top"). No B-stepping database exists yet, so
-the block, which is delivered in two revisions, is not signed off, and this chapter gives
-no B-stepping figure.
+Both revisions of both levels are routed to GDS, and the whole sign-off run of each of the
+four configurations gives SIGNOFF PASS. Flat timing across the hierarchy, the clock report
+and the SLVT share pass on both revisions as well (run record "Clean sign-off run of release
+1.2").
 
 Clocks
 ------
@@ -495,6 +493,46 @@ clock port into every arc. The extraction is read into the timer because without
 model left the partition tree's wires out of its clock insertion, by about 50 ps at the
 slow corner (run record "Clock at the partition boundary"). The B-stepping's LEF is written
 from its own database and equals the base's in outline and pins.
+
+List-8 derivative
+-----------------
+
+``pdcch_blind_decoder_l8`` is a second product with the function, ports, clocks, modes,
+resets, port budgets and scan chains of ``pdcch_blind_decoder``, at a decoder list size of
+8. Its four partition copies are ``polar_list_decoder_l8`` (104.76 x 172.26 um), each with
+eight ``fakeregfile_64x64`` and one ``fakeregfile_128x64``, so the block holds 44 macros.
+It is a 459 um square with its northeast quarter notched out, and keeps the base's pin
+edges and the rule of no pins on the notch edges. Its hardened modules carry their own
+names, so the views of both products can stand in one library. It is signed off at
+1.299 ns only, and no B-stepping of it is planned.
+
+``make signoff-l8`` builds both of its levels from a clean checkout, runs the sign-off
+command and the project's own checks on them, and writes the same views as the base into
+``build/handoff/base/polar_list_decoder_l8/`` and ``build/handoff/base/pdcch_blind_decoder_l8/``.
+The top's Liberty views are written with the derivative partition's views of the same
+corner.
+
+.. list-table:: mean clock arrival after the clock pin, list-8 derivative
+   :header-rows: 1
+
+   * - registers
+     - SS (ps)
+     - FF (ps)
+   * - top, ``clk``
+     - 448.5
+     - 272.9
+   * - top, ``axi_clk``
+     - 460.4
+     - 277.0
+   * - ``u_decoder0`` to ``u_decoder3``
+     - 421.6 to 445.6
+     - 259.3 to 280.7
+
+The larger L lengthens the clock insertion by about 36 ps at SS against the base, and the
+port budgets count from these arrivals as they do in the base (run record "Clean sign-off
+run of the list-8 derivative"). The derivative's power at the workload is 235.4 mW at the
+top, with each partition copy at 49.5 mW. Its static IR drop is 1.30% at the top and 1.03%
+in the partition. These figures rest on the macros' typical-only views and are estimates.
 
 Estimates
 ---------

@@ -1275,6 +1275,53 @@ take 214.9 um of the 227.34 um that an arm leaves beside the notch, and the part
 floorplan check fails any die wider than 110.97 um. The grids, layers and feed points follow
 the released rules, and the feed points are written for the larger L.
 
+The derivative's power and drop are counted as the base's are (see `Power`_), each memory
+at its Liberty power with its budget added and each partition copy at its own sign-off total,
+so both rest on the macros' typical-only views and are estimates.
+
+.. list-table:: power by class at the workload and static IR drop, list-8 derivative
+   :header-rows: 1
+
+   * - class
+     - partition
+     - top
+   * - clock network
+     - 1.36 mW
+     - 1.50 mW
+   * - sequential
+     - 1.96 mW
+     - 1.53 mW
+   * - combinational
+     - 1.98 mW
+     - 0.65 mW
+   * - standard cells, the three above
+     - 5.30 mW
+     - 3.69 mW
+   * - leakage of the standard cells, included above
+     - 0.03 mW
+     - 0.01 mW
+   * - memories, Liberty (estimate)
+     - 38.52 mW
+     - 17.64 mW
+   * - memories, budget
+     - 5.70 mW
+     - 16.00 mW
+   * - partitions, four copies
+     - n/a
+     - 198.08 mW
+   * - total
+     - 49.52 mW
+     - 235.40 mW
+   * - static IR drop, limit 1.5%
+     - 1.03%
+     - 1.30%
+
+The figures are those of the clean sign-off run of the derivative (run record "Clean
+sign-off run of the list-8 derivative"). The nine regfiles draw 44.2 mW of the partition's
+49.5 mW. The partition's power density is within 5% of the base's, and its drop is 1.03%
+against 1.02%. The top draws 39% more power than the base over a die 47% larger, and its
+drop is 1.30% against 1.17%.
+
 The reference model's studies were repeated at a list size of 8 (``make studies-l8
 studies_l8_blocks=100000``), with the seeds of the list-5 runs, 500,000 noise candidates a
 shape and 100,000 blocks a point, half the list-5 count, to keep the run under half an hour. The list of 8 reaches a block error rate of 1e-2 about 0.15 dB earlier

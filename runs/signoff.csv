@@ -28,6 +28,20 @@ pdcch_blind_decoder_b,setup_slack_ns,0.038119
 pdcch_blind_decoder_b,synth_cells,16604
 pdcch_blind_decoder_b,timed_endpoints,21638
 pdcch_blind_decoder_b,wire_length_um,242951
+pdcch_blind_decoder_l8,bench_cycles_per_candidate,456
+pdcch_blind_decoder_l8,bench_decode_cycles,2012
+pdcch_blind_decoder_l8,cell_area_um2,3336.37
+pdcch_blind_decoder_l8,core_area_um2,208703
+pdcch_blind_decoder_l8,die_area_um2,210681
+pdcch_blind_decoder_l8,excepted_endpoints,0
+pdcch_blind_decoder_l8,exceptions,2
+pdcch_blind_decoder_l8,hold_slack_ns,0.003773
+pdcch_blind_decoder_l8,period_ns,1.299
+pdcch_blind_decoder_l8,power_mw,235.404
+pdcch_blind_decoder_l8,setup_slack_ns,0.086856
+pdcch_blind_decoder_l8,synth_cells,16586
+pdcch_blind_decoder_l8,timed_endpoints,21638
+pdcch_blind_decoder_l8,wire_length_um,264536
 polar_list_decoder,bench_decode_cycles,2008
 polar_list_decoder,cell_area_um2,4170.54
 polar_list_decoder,core_area_um2,10987.5
@@ -55,3 +69,16 @@ polar_list_decoder_b,setup_slack_ns,0.037055
 polar_list_decoder_b,synth_cells,24268
 polar_list_decoder_b,timed_endpoints,21910
 polar_list_decoder_b,wire_length_um,189451
+polar_list_decoder_l8,bench_decode_cycles,2008
+polar_list_decoder_l8,cell_area_um2,6875.65
+polar_list_decoder_l8,core_area_um2,17452.3
+polar_list_decoder_l8,die_area_um2,18046
+polar_list_decoder_l8,excepted_endpoints,0
+polar_list_decoder_l8,exceptions,2
+polar_list_decoder_l8,hold_slack_ns,0.000923
+polar_list_decoder_l8,period_ns,1.299
+polar_list_decoder_l8,power_mw,49.5197
+polar_list_decoder_l8,setup_slack_ns,0.053342
+polar_list_decoder_l8,synth_cells,41529
+polar_list_decoder_l8,timed_endpoints,30946
+polar_list_decoder_l8,wire_length_um,387541
