@@ -434,13 +434,22 @@ the macros' typical-only views is an estimate.
      - 6,948.9
    * - list-8 top run 1
      - list-8 top
-     - routed, sign-off started
-     - +70.1 (flow)
+     - sign-off, 27 passed; design (macro name), levels and record failed
+     - +86.9
      - 0
-     - +8.2 (flow)
+     - +3.8
      - 0
      - 0
      - 3,654.1
+   * - clean sign-off run of the list-8 derivative
+     - both derivative levels, commit 349a7c4
+     - GDS, sign-off of both configurations, own checks, hand-off views
+     - 53.3 / 86.9 (partition / top)
+     - 0
+     - 0.9 / 3.8
+     - 0
+     - 0
+     - partition 52.16%, L at 52.04%
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -476,3 +485,4 @@ both the router's checker and the kit's deck.
    2026-12-24-clean-signoff-1-2
    2026-12-24-list-8-layout
    2026-12-24-top-gate-simulation
+   2026-12-24-clean-signoff-l8
