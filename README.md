@@ -7,7 +7,9 @@ de-rate-matching to a mother code of up to 512 bits), decodes each one with a
 successive-cancellation list decoder of list size 5, and returns the DCIs whose CRC matches
 one of the handset's RNTIs to the L1 control processor. It is built on ASAP7 in two levels:
 the top `pdcch_blind_decoder` with eight 256x64 CORESET banks, and the hardened partition
-`polar_list_decoder`, placed four times, each with six two-port register files.
+`polar_list_decoder`, placed four times, each with six two-port register files. A second
+product, the list-8 derivative (`pdcch_blind_decoder_l8` with four `polar_list_decoder_l8`),
+decodes with a list of 8 and holds 44 macros.
 
 ![routed top level](runs/pictures/pdcch_blind_decoder_routed.png)
 
@@ -36,16 +38,19 @@ the sign-off command run to the end on all four configurations (run record "Clea
 run of release 1.2"): they pass on all four, with `lock` checked. **Release 1.1** still builds from commit `b1cf746`
 and **release 1.0** from commit `f67539d`.
 
-**List-8 derivative (release 2.0, not declared).** A second product at the list size of 8,
-`polar_list_decoder_l8` and `pdcch_blind_decoder_l8` with 44 macros, is under way at 1.299 ns
-only (specification, chapter List-8 derivative). Its sources are the released ones with the
-module names and list size changed (`make l8-sources`), and `make l8/TARGET` runs any target
-under its names. The partition routes at 52.16% on 104.76 x 172.26 um, and its first
-sign-off run passed 28 checks, with only `record` open (setup +53.3 ps, hold +0.9 ps, IR
-1.03%); the top routes at 52.04% over a 459 um L (run record "List-8 derivative: trial
-placement, outlines and first layouts"). The derivative is **not signed off**: no clean run
-of it has been made, its top's sign-off and the project's own checks on it are open, and its
-rows stand in `signoff/pending`.
+**Release 2.0** adds the list-8 derivative, a second product at the list size of 8 that the
+requirements plan: `polar_list_decoder_l8` and `pdcch_blind_decoder_l8`, with 44 macros
+(specification, chapter List-8 derivative). It is signed off at 1.299 ns only; no B-stepping
+of it is planned. In the clean run of commit `349a7c4` (run record "Clean sign-off run of
+the list-8 derivative"), `make signoff-l8` built both of its levels from an empty `build/`,
+and the sign-off command gave **SIGNOFF PASS** on both; the project's own checks pass on
+it, the hand-off views are written, and the release bars pass on both with `lock` checked.
+Release 2.0 is declared from that run. Its sources are the released ones with the module
+names and the list size changed (`make l8-sources`), and `make l8/TARGET` runs any target
+under its names. `make signoff` still builds the released block alone, and release 1.2
+still builds from commit `118455c`. What stays open in release 2.0 is listed under Open
+items: the derivative partition's thin hold margin, the surviving mutants at list 8 and the
+slot index checker's blind spot there.
 
 RTL freeze is declared at commit `0145e60`. The base routed databases are built by the RTL,
 constraints and flow scripts of commit `118455c`; they stay as they are, and the B-stepping
@@ -53,30 +58,35 @@ is a scripted stage on them (`eco/`).
 
 ## Targets and results
 
-Figures from the whole sign-off runs and own checks of the clean run at `118455c`
-(recorded in `runs/signoff.csv`). "Partition" is one copy of `polar_list_decoder`, "top"
-is `pdcch_blind_decoder` with the four copies as hardened blocks.
+Figures from the whole sign-off runs and own checks of the clean run of release 1.2 at
+`118455c`, and for the list-8 columns (L8) of the clean run of the derivative at `349a7c4`
+(both recorded in `runs/signoff.csv`). "Partition" is one copy of `polar_list_decoder` (or
+`polar_list_decoder_l8`), "top" is `pdcch_blind_decoder` (or `pdcch_blind_decoder_l8`)
+with the four copies as hardened blocks. The derivative is signed off at 1.299 ns only.
 
-| target | limit | base partition | base top | B partition | B top | run |
-|---|---|---|---|---|---|---|
-| clock period | 1.299 ns base, 1.250 ns B | 1.299 | 1.299 | 1.250 | 1.250 | sign-off `period_ns` |
-| setup at SS | slack >= 0 | +52.9 ps | +67.3 ps | +37.1 ps | +38.1 ps | sign-off |
-| hold at FF | slack >= 0 | +3.8 ps | +3.6 ps | +3.8 ps | +3.6 ps | sign-off |
-| flat timing across the hierarchy, both modes | slack >= 0 | | setup +43.7 ps (SS), hold +3.6 ps (FF) | | setup +32.2 ps (SS), hold +3.6 ps (FF) | `make flat-timing`, `make flat-timing-b` |
-| clock report (skew, partition insertion, crossings) | within 30 ps | passes | passes, top registers 26.7 ps | | passes, top registers 26.7 ps | `make clock-report`, `make clock-report-b` |
-| hold buffers | | 396 | 1,095 | | | `make hold-causes` |
-| SLVT share | at most 25% base, 35% B | 0.4% | 0.9% | 0.6% | 0.9% | `make vt-share`, `make vt-share-b` |
-| cells touched by the ECO | at most 6% | | | 196 of 26,624 (0.74%) | 3 of 20,077 (0.01%) | `make eco-disturbance` |
-| static IR drop | 1.5% per level | 1.02% | 1.17% | 1.05% | 1.21% | sign-off |
-| power at the workload | | 32.9 mW | 168.8 mW | 34.0 mW | 174.1 mW | sign-off (estimate) |
-| utilization, routed | 52% within half a point | 51.63% | 51.88% over the L | 51.63% | 51.88% over the L | routed targets check |
-| die area | 11,100 to 11,700 / 138,000 to 148,000 um2 | 11,453 | 142,884 | 11,453 | 142,884 | sign-off goal |
-| clock skew at the registers | | 15.1 ps | 26.8 ps | 15.6 ps | 26.8 ps | sign-off |
-| decode cycles, 512-bit candidate | at most 2,400 | 2,008 | | 2,008 | | testbench `bench_decode_cycles` |
-| cycles per candidate, sustained | at most 600 | | 447 | | 447 | testbench `bench_cycles_per_candidate` |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 28, 18 | 27, 18 | 28, 18 | 27, 18 | sign-off `mutants` |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off |
-| equivalence | proved | RTL and placed, routed | routed | round 1 to base | round 1 to base | sign-off `equiv`, `rtl`; `make equiv-place`, `make equiv-b` |
+| target | limit | base partition | base top | B partition | B top | L8 partition | L8 top | run |
+|---|---|---|---|---|---|---|---|---|
+| clock period | 1.299 ns base, 1.250 ns B | 1.299 | 1.299 | 1.250 | 1.250 | 1.299 | 1.299 | sign-off `period_ns` |
+| setup at SS | slack >= 0 | +52.9 ps | +67.3 ps | +37.1 ps | +38.1 ps | +53.3 ps | +86.9 ps | sign-off |
+| hold at FF | slack >= 0 | +3.8 ps | +3.6 ps | +3.8 ps | +3.6 ps | +0.9 ps | +3.8 ps | sign-off |
+| flat timing across the hierarchy, both modes | slack >= 0 | | setup +43.7 ps (SS), hold +3.6 ps (FF) | | setup +32.2 ps (SS), hold +3.6 ps (FF) | | setup +50.6 ps (SS), hold +1.0 ps (FF) | `make flat-timing`, `make flat-timing-b` |
+| clock report (skew, partition insertion, crossings) | within 30 ps | passes | passes, top registers 26.7 ps | | passes, top registers 26.7 ps | passes | passes, top registers 24.8 ps | `make clock-report`, `make clock-report-b` |
+| hold buffers | | 396 | 1,095 | | | 441 | 1,118 | `make hold-causes` |
+| SLVT share | at most 25% base, 35% B and L8 | 0.4% | 0.9% | 0.6% | 0.9% | 2.0% | 1.3% | `make vt-share`, `make vt-share-b` |
+| cells touched by the ECO | at most 6% | | | 196 of 26,624 (0.74%) | 3 of 20,077 (0.01%) | | | `make eco-disturbance` |
+| static IR drop | 1.5% per level | 1.02% | 1.17% | 1.05% | 1.21% | 1.03% | 1.30% | sign-off |
+| power at the workload | | 32.9 mW | 168.8 mW | 34.0 mW | 174.1 mW | 49.5 mW | 235.4 mW | sign-off (estimate) |
+| utilization, routed | 52% within half a point | 51.63% | 51.88% over the L | 51.63% | 51.88% over the L | 52.16% | 52.04% over the L | routed targets check |
+| die area | 11,100 to 11,700 / 138,000 to 148,000 um2; L8 16,000 to 20,500 / 186,000 to 242,000 um2 | 11,453 | 142,884 | 11,453 | 142,884 | 18,046 | 210,681 | sign-off goal |
+| clock skew at the registers | | 15.1 ps | 26.8 ps | 15.6 ps | 26.8 ps | 29.3 ps | 24.8 ps | sign-off |
+| decode cycles, 512-bit candidate | at most 2,400 | 2,008 | | 2,008 | | 2,008 | | testbench `bench_decode_cycles` |
+| cycles per candidate, sustained | at most 600 | | 447 | | 447 | | 456 | testbench `bench_cycles_per_candidate` |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 28, 18 | 27, 18 | 28, 18 | 27, 18 | 28, 17 | 26, 17 | sign-off `mutants` |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | sign-off |
+| equivalence | proved | RTL and placed, routed | routed | round 1 to base | round 1 to base | RTL and routed | routed | sign-off `equiv`, `rtl`; `make equiv-place`, `make equiv-b` |
+
+The L8 columns come from `make signoff-l8`, which runs the same sign-off and own checks
+under the derivative's names, with its SLVT limit at 35%.
 
 The mission figures of the requirements (about 112,000 cells and 44 SRAM macros) were
 estimated at a list size of 8. The list size was set to 5 by the plan's rule, within the
@@ -87,22 +97,23 @@ cells (4 x 26,624 + 20,077) in the clean run.
 
 ## Open items
 
-- The list-8 derivative is not signed off (see Status and `signoff/pending`): no clean run,
-  no `make` target that builds and signs it off in one step, no hand-off views and no review
-  of its floorplan as drawn. Its vectors at list 8 (`make cases`) and its four-state benches
-  are in; its partition's bench, coverage and mutants pass in the sign-off command (28 of 30,
-  17 of 20 in control), and the top's gate-level simulation passes its 24 runs in the first
-  sign-off run of its top. The reference model's studies at list 8 are stated beside list 5 in the specification,
-  chapter List-8 derivative.
+- The derivative's partition meets hold by +0.9 ps at FF in sign-off and by +1.0 ps inside
+  the copies in flat timing, against the flow's 5 ps margin (the flow reads +3.1 ps). It
+  passes, but with less margin than the released partition (+3.8 ps).
 - Weaknesses found at list 8: the slot index checker cannot fire there, because every 3-bit
   index names one of the 8 slots; the top's four-state check passes with the partition's
   ungated result reset planted, which only the partition's own check catches (not checked at
-  list 5); new surviving mutants (partition 99 in `survivor_control`, top 5 in `crc_checker`
-  and 96 in `survivor_control`) leave the top at exactly 26 of 30.
-- The first sign-off run of the derivative's top failed its `design` check, because the design
-  description named the released partition as the macro; with the description corrected the
-  check passes (14 of 14, in CI's `l8_lock_design` step), and the whole top run has not been
-  repeated.
+  list 5). Partition mutant 99 (a path pointer of stage 0 taken from the parent outside a
+  selection) survives: of its 48 copies only the 8 of stage 0 pass every test, and no input
+  was found that shows them, because the pointer they corrupt only serves paths that neither
+  win nor change the list order; that is not proved. Top mutants 5 and 96 (one CRC parity
+  bit and one partial-sum group of one path in `u_decoder3`) can be seen at the ports; the
+  list-8 knee vectors gained 14 DCIs that show most of the copies each of them could be, but
+  the copies that the sign-off command's draw hits still survive, so the top's mutants stay
+  at exactly 26 of 30. The other survivors at list 8 are the changes that survive at list 5.
+- The derivative partition's drop is analysed with its 32 M6 supply stripes as ideal
+  sources, as the released partition's is; the top's M7 straps cross each of them, but that
+  landing is not modelled in the partition's own analysis (design review case F7).
 - The top's gate-level simulation after the repair at global routing is traced (run record
   "Gate-level simulation of the top after the repair at global routing"): one pin swap of an
   XNOR2 in the ingest put a term in the same operand order as the opener decode, and the
@@ -128,7 +139,8 @@ cells (4 x 26,624 + 20,077) in the clean run.
   (run record "Reference model studies at list size 5"); no limit is set on it.
 - The top testbench checks the decode-cycle maximum exactly only while the DCI output is
   always ready, and a lower bound under back-pressure.
-- `duplicates` lists the four partition instances in the top RTL, shared lines of the two
+- `duplicates` lists the derivative's generated sources beside the released ones they are
+  written from, the four partition instances in the top RTL, shared lines of the two
   levels' clock hooks and of the two four-state benches, repeated fault targets in
   `tests/checks.mk`, and the legalize-and-reroute steps that the hold stage
   (`flow/common/reroute.tcl`) shares with the B-stepping's round script, which stays as it is;
@@ -144,6 +156,8 @@ which is the project's sign-off: only its SIGNOFF PASS signs a level off.
     make ci              # the test command: model, documents, function checks, placement, equivalence, early checks
     make signoff         # both revisions of both levels to GDS, sign-off, own checks and hand-off views
     make release         # the sign-off command's release bars on all four configurations
+    make signoff-l8      # the list-8 derivative to GDS, sign-off, own checks and hand-off views
+    make release-l8      # the release bars on both derivative configurations
     make eco-partition   # the B-stepping rounds of the partition (eco-top for the top)
     make handoff         # GDS, LEF, Liberty, netlist, SPEF and SDC of each level and revision
     make own-check-faults # each own check on a damaged input, which must fail
