@@ -6,10 +6,11 @@ Clean sign-off run of the list-8 derivative
 GDS, ran the sign-off command on ``polar_list_decoder_l8`` and ``pdcch_blind_decoder_l8``, ran
 the project's own checks on the derivative's layouts and wrote its hand-off views. It took
 1 h 8 min of wall time (18:09 to 19:18), of which the flow of both levels took 5 minutes,
-the partition's sign-off run 16, the top's 48, and the own checks and views the last 4. The clone stood outside the folder that holds the
-locked files, so ``lock`` is not applicable in its verdicts. The release bars were run in the
-project itself on the clean run's build, where ``lock`` is checked, each into a folder of its
-own.
+the partition's sign-off run 16, the top's 48, and the own checks and views the last 4. The
+clone stood outside the folder that holds the locked files, so ``lock`` is not applicable in
+its verdicts. The release bars were run in the project itself on the clean run's build,
+where ``lock`` is checked, each into a folder of its own. CI (``.ci/run`` on a fresh clone
+of b5515cc with an empty ``HOME``) passed its 16 steps in 14 min 21 s.
 
 A first clean run of commit ef662c3 (17:03 to 18:13) also passed on both levels and every
 own check. It was not recorded, because the top's mutant run then still left two faults of
