@@ -59,12 +59,59 @@ l8_make = $(MAKE) --no-print-directory partition=$(l8_partition) top=$(l8_top) \
 l8/%:
 	$(l8_make) $*
 
-# The derivative from a clean checkout to GDS, the sign-off command on both of its levels, the
-# project's own checks and its hand-off views. It is signed off at 1.299 ns only: no B-stepping.
-# make signoff keeps building the released product; each target fits one session.
+# B-stepping of the derivative: the released B-stepping's period change applied to a copy of the
+# shared constraints, and rounds of its own on the derivative's routed databases. The rounds run
+# at a thread count of their own, so that they repeat whatever the base was built with.
+l8_eco_cores := 4
+l8_eco_make = $(l8_make) NUM_CORES=$(l8_eco_cores)
+
+$(eco_work)/constraints/$(l8_partition).sdc: constraints/polar_list_decoder.sdc eco/polar_list_decoder/period.patch
+	mkdir -p $(@D)
+	patch -s -o - $< eco/polar_list_decoder/period.patch >$@
+
+$(eco_work)/constraints/$(l8_top).sdc: constraints/pdcch_blind_decoder.sdc eco/pdcch_blind_decoder/period.patch
+	mkdir -p $(@D)
+	patch -s -o - $< eco/pdcch_blind_decoder/period.patch >$@
+
+l8_eco_inputs := $(foreach level,$(l8_partition) $(l8_top),$(eco_work)/constraints/$(level).sdc $(eco_work)/designs/$(level).json)
+
+.PHONY: l8-eco-inputs eco-l8 own-checks-l8-b
+l8-eco-inputs: $(l8_eco_inputs)
+
+# both B-stepping levels of the derivative to GDS, with the partition's views
+eco-l8: $(l8_eco_inputs)
+	$(l8_eco_make) eco-top views-b
+
+# the derivative's own checks on its B-stepping databases, each into folders of its own
+l8_b_sdc := top_sdc=$(eco_work)/constraints/$(l8_top).sdc
+l8_b_levels := top_level=build/signoff/$(l8_top)_b partition_level=build/signoff/$(l8_partition)_b $(l8_b_sdc)
+l8_b_checks := equiv-b scan-test-b vt-share-b checks-routed-b eco-disturbance
+
+own-checks-l8-b:
+	status=0; \
+	for check in $(l8_b_checks); do \
+		$(l8_eco_make) $$check || { echo "own check $$check of the derivative's B-stepping failed"; status=1; }; \
+	done; \
+	$(l8_eco_make) flat-timing $(l8_b_levels) flat_timing_dir=build/timing/flat_l8_b \
+		|| { echo "own check flat-timing of the derivative's B-stepping failed"; status=1; }; \
+	$(l8_eco_make) clock-report $(l8_b_levels) clock_report_dir=build/timing/clocks_l8_b \
+		|| { echo "own check clock-report of the derivative's B-stepping failed"; status=1; }; \
+	$(l8_eco_make) hold-causes hold_causes_dir=build/timing/hold_causes_l8_b \
+		hold_causes_top_dir=build/signoff/$(l8_top)_b hold_causes_partition_dir=build/signoff/$(l8_partition)_b \
+		hold_causes_top_sdc=$(eco_work)/constraints/$(l8_top).sdc \
+		hold_causes_partition_sdc=$(eco_work)/constraints/$(l8_partition).sdc \
+		hold_causes_views=build/$(l8_partition)/views_b \
+		|| { echo "own check hold-causes of the derivative's B-stepping failed"; status=1; }; \
+	$(l8_eco_make) arc-gap-b arc_gap_work=$(CURDIR)/build/timing/arc_gap/l8_b \
+		|| { echo "own check arc-gap of the derivative's B-stepping failed"; status=1; }; \
+	exit $$status
+
+# The derivative from a clean checkout to GDS in both revisions, the sign-off command on its four
+# configurations, the project's own checks on both revisions and the hand-off views of both.
+# make signoff keeps building the released product.
 l8_check_variables := four_state_partition_files=tests/four_state/partition_l8.f \
 	four_state_top_files=tests/four_state/top_l8.f slvt_limit=35 \
-	power_folders='build/signoff/$(l8_partition) build/signoff/$(l8_top)' \
+	power_folders='$(foreach config,$(l8_partition) $(l8_top) $(l8_partition)_b $(l8_top)_b,build/signoff/$(config))' \
 	power_classes_file=build/power_classes_l8.txt index_check_work=build/index_check_l8 \
 	flat_timing_dir=build/timing/flat_l8 clock_report_dir=build/timing/clocks_l8 \
 	hold_causes_dir=build/timing/hold_causes_l8
@@ -81,17 +128,21 @@ own-checks-l8:
 
 signoff-l8:
 	$(l8_make) final views top-final
+	$(MAKE) --no-print-directory eco-l8
 	status=0; \
-	signoff run signoff/$(l8_partition).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(l8_top).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(l8_partition) $(l8_top) $(l8_partition)_b $(l8_top)_b; do \
+		signoff run signoff/$$config.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks-l8 || status=1; \
+	$(MAKE) --no-print-directory own-checks-l8-b || status=1; \
 	$(l8_make) handoff-base || status=1; \
+	$(l8_eco_make) handoff-b || status=1; \
 	exit $$status
 
-# the release bars on both derivative configurations, once make signoff-l8 has built them
+# the release bars on all four derivative configurations, once make signoff-l8 has built them
 release-l8:
 	status=0; \
-	for config in $(l8_partition) $(l8_top); do \
+	for config in $(l8_partition) $(l8_top) $(l8_partition)_b $(l8_top)_b; do \
 		signoff run signoff/$$config.toml -j $(NUM_CORES) --release || status=1; \
 	done; \
 	exit $$status
