@@ -10,8 +10,10 @@ sums in flip-flops, an unacknowledged done event, the outlines and port splits).
 was found by the count of the top's hold buffers by cause (run record "Hold buffers of
 release 1.1 by cause"). Cases D1 to D6 come from a review of the plan's section on the list-8
 derivative. Cases F1 to F9 come from an independent review of that section's floorplan, as a
-change to the plan, by a reviewer who had only the requirements and the plan. The fixes are
-given as built. Every testbench run named below passes on the RTL as committed, and
+change to the plan, by a reviewer who had only the requirements and the plan. Cases E1 to
+E7 come from an independent review of the derivative's B-stepping, which the plan had not
+foreseen, by a reviewer who had only the requirements, the plan and the specification's
+chapters on timing, power and the B-stepping. The fixes are given as built. Every testbench run named below passes on the RTL as committed, and
 run records are named by their titles.
 
 .. list-table::
@@ -401,6 +403,66 @@ run records are named by their titles.
      - Kept as locked. The routed figures replace the estimates (6,948.9 um2 a partition,
        3,654.1 um2 at the top).
      - the derivative's routed area reports and sign-off's ``size``
+   * - E1
+     - The derivative partition routes at 52.16% of its core, so the 52.5% bound leaves
+       59.9 um2, about 685 small buffers, well under the 2,747 cells that the 6% allowance
+       names, and the floorplan is frozen.
+     - serious
+     - The rounds size and swap Vt before they buffer, and the routed targets check holds
+       every B-stepping database to the bound. The headroom is stated in the specification.
+     - ``make own-checks-l8-b`` (routed targets check); partition round 1 added no cell
+   * - E2
+     - A setup repair that swaps or upsizes a cell in the fan-in of the partition's worst
+       hold end (+0.9 ps at FF) takes it below zero, and shows only at sign-off.
+     - serious
+     - Each round times SS and FF together on sign-off's parasitics of its start layout and
+       repairs hold at every end below a margin just under zero. Each round's record gives
+       sign-off's hold before and after, and the fast-corner arc check compares the round's
+       reading with sign-off's.
+     - run record "B-stepping of the list-8 derivative, partition round 1" (+0.9 to +1.0 ps);
+       ``make own-checks-l8-b`` (arc check)
+   * - E3
+     - A partition round that speeds a port driver at FF changes the partition's views, and
+       a top end that met hold by 3.8 ps can fail with no change of the top's own.
+     - minor
+     - The top round's hold repair covers every end below its margin, whatever took it
+       there. The specification's wording, which said a round repairs only what its own
+       changes break, is corrected.
+     - run record "B-stepping of the list-8 derivative, top round 1"; sign-off's ``slack``
+       on ``pdcch_blind_decoder_l8_b``
+   * - E4
+     - A regfile or a partition copy that moves, or a strap that changes, passes the frozen
+       check's kept items (logic, ports, pins, pin order, outline) and the disturbance
+       count, which leaves macros and copies out.
+     - minor
+     - Not added to the kept items, because ``placement`` also fails on the cells that the
+       legalizer moves beside a resized one. Macros and copies are fixed, and a round
+       places only the cells that it changed. The macros, copies, pins and special nets of
+       both B-stepping databases were compared once with the base and are identical. No
+       standing check holds them.
+     - the comparison in the round records; sign-off's ``macros`` and ``grid``, which judge
+       them but not against the base
+   * - E5
+     - The goal's sum of added, resized and moved cells counts a resized cell that also
+       moves twice, so the goal and the exact count can disagree near 6%.
+     - minor
+     - The exact count by class (``make eco-disturbance``) is the gate and fails above 6%.
+       The goal is the coarser sign-off figure, and both say so.
+     - ``make own-checks-l8-b``; sign-off's ``goals``
+   * - E6
+     - Flat timing across the hierarchy is required in both revisions, but the B-stepping
+       configurations do not run it and the plan did not say which databases it reads.
+     - minor
+     - ``make signoff-l8`` runs flat timing on the B-stepping top with its B-stepping
+       copies, at SS and FF in both modes, into a folder of its own.
+     - ``make own-checks-l8-b`` (flat timing)
+   * - E7
+     - The size table gave the partition core as 1,940 sites wide; 102.6 um is 1,900 sites
+       of 0.054 um, and 1,940 sites is the die's width.
+     - minor
+     - Corrected to 1,900 sites in the specification. The flow setting's comment, which
+       counts the die's sites, is left as released.
+     - the routed targets check of the partition's outline
 
 One review also noted that a list size other than 8 changes the macro count. The design
 keeps one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros, which

@@ -1177,8 +1177,9 @@ The base's RTL, constraints and flow scripts are not changed for the B-stepping.
 a stage of its own on the routed database of the round before. It reads that database
 with the sign-off parasitics of its layout and the constraints with the B-stepping's
 periods, which make patches from the base's. It repairs setup to a margin by sizing and Vt
-swaps first, then by buffering, cloning and splitting loads, and it adds hold buffers only
-where a change breaks hold. It swaps no pins, rebuilds no logic and copies no register.
+swaps first, then by buffering, cloning and splitting loads. It then repairs hold at every
+end that falls below a margin just under zero, whatever took it there, so ends that meet
+narrowly are not padded. It swaps no pins, rebuilds no logic and copies no register.
 Cells that it did not change are locked while the new and resized cells are legalized,
 only the nets of changed or moved cells are routed again, and fill, the final report and
 GDS follow as in the base flow. The B-stepping partition then gets its own views, one
@@ -1230,9 +1231,10 @@ block holds 8 + 4 x 9 = 44 macros. The hardened modules carry their own names, s
 views of both products can stand in one library. Their RTL and benches are the released ones
 with the module names and the list size changed, written by ``make l8-sources``. The
 derivative keeps the clocks, modes, resets, ports, port budgets, scan chain counts, layers,
-IR split, memory budgets, throughput targets and the 52% rule of the released block. It is
-signed off at 1.299 ns only, and no 800 MHz stepping of it is planned, so it keeps no SLVT
-headroom below the 35% limit.
+IR split, memory budgets, throughput targets and the 52% rule of the released block. Like
+the released block it is delivered in both steppings: signed off at 1.299 ns, and taken to
+1.250 ns by timing-ECO rounds on its routed databases (see `B-stepping of the derivative`_).
+Its SLVT limit is 35% in both.
 
 The partition synthesizes to 41,529 cells, against 26,624 for the released partition, which
 takes the block to about 186,000 cells after synthesis against the requirements' estimate of
@@ -1254,7 +1256,7 @@ with the select's loads up to 104.5 um away, so the partition's RTL is unchanged
      - 6,948.9 um2
    * - partition regfiles, 8 x 8.36 x 28.0 + 8.36 x 33.6
      - 2,153.5 um2
-   * - partition core, 102.6 x 170.1 um (1,940 sites by 630 rows)
+   * - partition core, 102.6 x 170.1 um (1,900 sites by 630 rows)
      - 17,452 um2, 52.16% once routed
    * - partition die, 104.76 x 172.26 um
      - 18,046 um2
@@ -1334,3 +1336,54 @@ last bit (0.031 against 0.020 a decode). The decode schedule does not depend on 
 size. The testbenches at list 8 measure 2,008 to 2,015 decode cycles (2,400 allowed) and 456
 cycles a candidate in the workload (600 allowed), against 2,008 to 2,012 and 447 at list 5.
 No limit is set on the error or false-alarm rates.
+
+B-stepping of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's B-stepping follows the rules of the released one (see `B-stepping`_ and
+`Disturbance count`_). Its base is the pair of routed databases of release 2.0, which make
+rebuilds from the derivative's RTL, constraints and flow scripts as they stand, and the
+rounds are scripted stages on them. The periods are 1.250 ns for ``clk`` and 2.500 ns for
+``axi_clk``, with scan shift at 10 ns, written by the released B-stepping's patch of the
+shared constraints into a copy. The configurations ``polar_list_decoder_l8_b`` and
+``pdcch_blind_decoder_l8_b`` include the derivative's limits of their level, and their
+frozen check starts from the level's base routed DEF, keeping the logic, ports, pins, pin
+order and outline. Nothing is excepted from it. The rounds run at four threads whatever the
+base was built with, so that they repeat.
+
+.. list-table:: base figures of the derivative's B-stepping
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - cells counted (taps, fill, decap, macros and copies aside)
+     - 45,798
+     - 20,758
+   * - 6% of them, the most that the rounds may touch
+     - 2,747
+     - 1,245
+   * - setup at SS at 1.250 ns, base layout
+     - +1.6 ps
+     - +52.5 ps
+   * - hold at FF, base layout
+     - +0.9 ps
+     - +3.8 ps
+   * - SLVT share
+     - 2.0%
+     - 1.3%
+
+The setup figures are read on sign-off's parasitics of the base layouts with the
+B-stepping's constraints, at the start of the first round. The hold figures are sign-off's
+in release 2.0. The partition's hold is its thinnest margin. A round times both corners on
+sign-off's parasitics of its start layout and repairs hold at every end below its margin,
+and a round that resizes cells on the hold-critical paths must leave sign-off's hold at or
+above zero, so each round's record gives hold before and after. The partition's routed
+utilization of 52.16% leaves about 60 um2 under the 52.5% bound, room for roughly 700 small
+buffers rather than the 2,747 cells of the allowance, so the rounds size and swap Vt before
+they buffer, and the routed targets check holds each B-stepping database to the bound. The
+exact count by class is the gate on the allowance, and the configurations' goal is the
+coarser sign-off figure. Flat timing runs on the B-stepping top with its B-stepping copies,
+at SS and FF in both modes. The power grows with the clock, by about 4%, and the drop with
+it, to about 1.07% in the partition and 1.35% at the top against 1.5% a level.
+

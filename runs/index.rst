@@ -450,6 +450,15 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - partition 52.16%, L at 52.04%
+   * - B-stepping of the list-8 derivative, partition round 1
+     - list-8 partition at 1.250 ns
+     - GDS, sign-off (29 passed, record open)
+     - 35.8
+     - 0
+     - 1.0
+     - 0
+     - 0
+     - 140 cells of 45,798 touched (0.31%)
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -486,3 +495,4 @@ both the router's checker and the kit's deck.
    2026-12-24-list-8-layout
    2026-12-24-top-gate-simulation
    2026-12-24-clean-signoff-l8
+   2026-12-24-eco-l8-partition-round1
