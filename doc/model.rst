@@ -280,12 +280,13 @@ decode takes 86% of the cycles of a full one (see the schedule study).
 
 The list-8 derivative's vectors in ``tests/cases/l8`` come from the same scenarios and
 seeds at a list size of 8 (``make cases``), so their outcomes follow the larger list. Two
-scenarios differ beyond that. ``knee_slots`` gains 9 DCIs in two more UE-specific spaces, and
-``knee_copies`` 5 DCIs in a fourth space, in CCEs that the other DCIs leave free. Their
-payloads have seeds of their own, so the other DCIs are drawn as at list 5. The seeds of the
-DCIs that the dispatcher hands to the fourth decoder were chosen by a search for winners
-whose ancestors held the list slots in which a fault of one path of that decoder shows, since
-the top's testbench at list 8 missed two such faults without them.
+scenarios differ beyond that. ``knee_slots`` gains 10 DCIs, one in its second space and
+nine in two more UE-specific spaces, and ``knee_copies`` 5 DCIs in a fourth space, all in
+CCEs that the other DCIs leave free. Their payloads have seeds of their own, so the other
+DCIs are drawn as at list 5. The seeds of the DCIs that the dispatcher hands to the fourth
+decoder were chosen by a search that decoded each candidate with a fault of one path of that
+decoder built in and kept the seeds whose result header or payload changed, since the top's
+testbench at list 8 missed two such faults without them.
 
 Studies
 -------

@@ -408,16 +408,16 @@ def knee_case():
 
     # List 8 adds DCIs in CCEs that the draw above leaves free. Their payloads have seeds of their
     # own, so the draw above is unchanged. The seeds of the DCIs that round-robin hands to the
-    # fourth decoder were chosen by a search for winners whose ancestors held the list slots
-    # that faults in one path of that decoder would corrupt.
+    # fourth decoder were chosen by decoding them with faults of one path of that decoder built
+    # in, keeping seeds whose result changed.
     description = "DCIs near the knee, most won by a path that held the second list slot"
     if list_size != LIST_SIZE:
         description = "DCIs near the knee in four spaces, most won by a path that held the second list slot"
         config.search_spaces[2] = space((6, 5, 5, 0, 0), 0x01, (40, 0), ue=True)
         config.search_spaces[3] = space((4, 2, 2, 0, 0), 0x01, (40, 0), ue=True)
         gains = {1: 1.0, 2: -2.5, 4: -6.0}
-        added = [(2, 1, 1, 7000), (2, 2, 1, 16), (2, 2, 3, 7002), (2, 4, 0, 12), (2, 4, 2, 7004), (2, 4, 3, 7005),
-                 (2, 4, 4, 13), (3, 1, 3, 137), (3, 4, 1, 196)]
+        added = [(1, 1, 7, 8344), (2, 1, 1, 7000), (2, 2, 1, 30275), (2, 2, 3, 7002), (2, 4, 0, 20303), (2, 4, 2, 7004),
+                 (2, 4, 3, 7005), (2, 4, 4, 31136), (3, 1, 3, 32261), (3, 4, 1, 33136)]
         sent += [Transmission(s, level, m, rnti=0x2468, gain_db=gains[level], expect=None, payload_seed=seed)
                  for s, level, m, seed in added]
     return (description, config, sent, 0.0, 303)
@@ -440,7 +440,7 @@ def knee_copies_case():
         description = "29 DCIs near the knee at levels 1, 2 and 4 in four spaces"
         config.search_spaces[3] = space((5, 1, 5, 1, 0), 0x01, (40, 0), ue=True)
         gains = {1: 1.0, 4: -6.0}
-        added = [(1, 1, 7000), (1, 2, 7001), (1, 3, 73), (4, 1, 363), (4, 2, 7004)]
+        added = [(1, 1, 7000), (1, 2, 7001), (1, 3, 34283), (4, 1, 35059), (4, 2, 7004)]
         sent += [Transmission(3, level, m, rnti=0x2468, gain_db=gains[level], expect=None, payload_seed=seed)
                  for level, m, seed in added]
     return (description, config, sent, 0.0, 307)

@@ -459,6 +459,24 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - 140 cells of 45,798 touched (0.31%)
+   * - B-stepping of the list-8 derivative, top round 1
+     - list-8 top at 1.250 ns
+     - GDS, sign-off (frozen and goals open as tool rows)
+     - 57.4
+     - 0
+     - 3.8
+     - 0
+     - 0
+     - no cell touched of 20,758
+   * - top mutants with the list-8 vectors reseeded
+     - list-8 top
+     - sign-off mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 of 30, 18 of 20 caught
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -496,3 +514,4 @@ both the router's checker and the kit's deck.
    2026-12-24-top-gate-simulation
    2026-12-24-clean-signoff-l8
    2026-12-24-eco-l8-partition-round1
+   2026-12-24-eco-l8-top-round1
