@@ -477,6 +477,15 @@ the macros' typical-only views is an estimate.
      - n/a
      - n/a
      - 27 of 30, 18 of 20 caught
+   * - released block rebuilt at the current scripts
+     - both revisions of both levels, commit 8fb43ee
+     - GDS, sign-off of four configurations with record, own checks, hand-off views
+     - base 52.9 / 67.3, B 37.1 / 38.1 (partition / top)
+     - 0
+     - base 3.8 / 3.6, B 3.8 / 3.6
+     - 0
+     - 0
+     - DEFs and netlists identical to release 1.2's
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -515,3 +524,4 @@ both the router's checker and the kit's deck.
    2026-12-24-clean-signoff-l8
    2026-12-24-eco-l8-partition-round1
    2026-12-24-eco-l8-top-round1
+   2026-12-24-released-block-rebuilt
