@@ -146,3 +146,23 @@ release-l8:
 		signoff run signoff/$$config.toml -j $(NUM_CORES) --release || status=1; \
 	done; \
 	exit $$status
+
+# picture of the B-stepping partition with only its macros and the cells that its rounds touched; the
+# top's round touched no cell, so its picture would be the base's
+changed_pictures := build/pictures_b
+
+.PHONY: changed-picture pictures-l8-b
+changed-picture:
+	mkdir -p $(changed_pictures)
+	$(PYTHON) eco/changed_cells.py $(partition_final)/final.def $(partition_b)/final.def \
+		$(changed_pictures)/$(partition)_changed.txt
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(partition_b)/final.def \
+	CHANGED_CELLS=$(CURDIR)/$(changed_pictures)/$(partition)_changed.txt \
+	PICTURE=$(CURDIR)/$(changed_pictures)/$(partition)_b.png \
+	$(partition_flow) run OPENROAD_EXE=$(shell command -v openroad) \
+		RUN_SCRIPT=$(CURDIR)/eco/changed_picture.tcl RUN_LOG_NAME_STEM=7_changed_picture
+	/usr/bin/python3 flow/common/small_picture.py $(changed_pictures)/$(partition)_b.png \
+		runs/pictures/$(partition)_b_changed.png 360
+
+pictures-l8-b:
+	$(l8_make) changed-picture

@@ -503,14 +503,42 @@ resets, port budgets and scan chains of ``pdcch_blind_decoder``, at a decoder li
 eight ``fakeregfile_64x64`` and one ``fakeregfile_128x64``, so the block holds 44 macros.
 It is a 459 um square with its northeast quarter notched out, and keeps the base's pin
 edges and the rule of no pins on the notch edges. Its hardened modules carry their own
-names, so the views of both products can stand in one library. It is signed off at
-1.299 ns only, and no B-stepping of it is planned.
+names, so the views of both products can stand in one library. It is delivered in two
+revisions, as the released block is.
 
-``make signoff-l8`` builds both of its levels from a clean checkout, runs the sign-off
-command and the project's own checks on them, and writes the same views as the base into
-``build/handoff/base/polar_list_decoder_l8/`` and ``build/handoff/base/pdcch_blind_decoder_l8/``.
-The top's Liberty views are written with the derivative partition's views of the same
-corner.
+.. list-table:: revisions of the list-8 derivative
+   :header-rows: 1
+
+   * - item
+     - base (first stepping)
+     - B-stepping
+   * - ``clk`` and ``axi_clk`` periods
+     - 1.299 ns and 2.598 ns
+     - 1.250 ns and 2.500 ns
+   * - port budgets
+     - the released shares of these periods (see `Port budgets`_, base column)
+     - the same shares (B-stepping column)
+   * - SLVT share of cells
+     - at most 35%
+     - at most 35%
+   * - partition layout
+     - built from the derivative's RTL by ``make signoff-l8``
+     - the base after one ECO round, 13 cells resized and 127 swapped in Vt (0.31%)
+   * - top layout
+     - built from the derivative's RTL by ``make signoff-l8``
+     - the base unchanged (its round found nothing to do), with the B-stepping copies merged
+       into its GDS
+   * - hand-off views
+     - ``build/handoff/base/polar_list_decoder_l8/`` and ``.../pdcch_blind_decoder_l8/``
+     - ``build/handoff/b/polar_list_decoder_l8/`` and ``.../pdcch_blind_decoder_l8/``
+
+The two revisions share the RTL, the function, the outlines, the pins, the macros, the power
+grid and the clock trees, so their LEF abstracts and clock arrivals are the same. They
+differ in the periods, the 140 cells of the partition's round, the partition's timing views
+and the top's GDS. ``make signoff-l8`` builds both revisions of both levels from a clean
+checkout, runs the sign-off command and the project's own checks on them, and writes the
+same views as the released block for each. The top's Liberty views are written with the
+derivative partition's views of the same corner and revision.
 
 .. list-table:: mean clock arrival after the clock pin, list-8 derivative
    :header-rows: 1
@@ -530,9 +558,11 @@ corner.
 
 The larger L lengthens the clock insertion by about 36 ps at SS against the base, and the
 port budgets count from these arrivals as they do in the base (run record "Clean sign-off
-run of the list-8 derivative"). The derivative's power at the workload is 235.4 mW at the
-top, with each partition copy at 49.5 mW. Its static IR drop is 1.30% at the top and 1.03%
-in the partition. These figures rest on the macros' typical-only views and are estimates.
+run of the list-8 derivative"). The B-stepping's arrivals are the same within 0.2 ps. The
+derivative's power at the workload is 235.4 mW at the top, with each partition copy at
+49.5 mW, and its static IR drop is 1.30% at the top and 1.03% in the partition. At 800 MHz
+a partition copy draws 51.2 mW and its drop is 1.07%. These figures rest on the macros'
+typical-only views and are estimates.
 
 Estimates
 ---------
