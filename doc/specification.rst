@@ -1387,3 +1387,37 @@ coarser sign-off figure. Flat timing runs on the B-stepping top with its B-stepp
 at SS and FF in both modes. The power grows with the clock, by about 4%, and the drop with
 it, to about 1.07% in the partition and 1.35% at the top against 1.5% a level.
 
+
+.. list-table:: B-stepping of the derivative at 1.250 ns, sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - setup WNS at SS
+     - +35.8 ps
+     - +57.4 ps
+   * - hold WNS at FF
+     - +1.0 ps
+     - +3.8 ps
+   * - flat timing across the hierarchy, both modes
+     - 
+     - setup +35.2 ps (SS), hold +1.0 ps (FF)
+   * - cells touched, of 2,747 and 1,245 allowed
+     - 140 (0.31%): 13 resized, 127 swapped in Vt, 2 of them moved
+     - none
+   * - SLVT share
+     - 2.1%
+     - 1.3%
+   * - power at the workload (estimate)
+     - 51.2 mW
+     - 242.9 mW
+   * - static IR drop, limit 1.5% (estimate)
+     - 1.07%
+     - 1.35%
+
+One round at each level closes the B-stepping (run records "B-stepping of the list-8
+derivative, partition round 1" and "B-stepping of the list-8 derivative, top round 1"). The partition's round swapped or
+sized cells of the survivor loop's second cycle, which starts 1.6 ps above zero at 1.250 ns,
+and left its hold at the regfiles' write data as it was. The top's round found no end under
+its aim, so its layout is the base's and only its GDS differs, by the B-stepping copies in it.

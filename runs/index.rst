@@ -486,6 +486,15 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - DEFs and netlists identical to release 1.2's
+   * - clean sign-off run of release 2.1
+     - both revisions of both derivative levels, commit 1e85d3d
+     - GDS, sign-off of four configurations (B top open on two tool rows), own checks, hand-off views
+     - base 53.3 / 86.9, B 35.8 / 57.4 (partition / top)
+     - 0
+     - base 0.9 / 3.8, B 1.0 / 3.8
+     - 0
+     - 0
+     - partition 52.16%, L at 52.04%
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -525,3 +534,4 @@ both the router's checker and the kit's deck.
    2026-12-24-eco-l8-partition-round1
    2026-12-24-eco-l8-top-round1
    2026-12-24-released-block-rebuilt
+   2026-12-24-clean-signoff-2-1

@@ -42,6 +42,20 @@ pdcch_blind_decoder_l8,setup_slack_ns,0.086856
 pdcch_blind_decoder_l8,synth_cells,16586
 pdcch_blind_decoder_l8,timed_endpoints,21638
 pdcch_blind_decoder_l8,wire_length_um,264536
+pdcch_blind_decoder_l8_b,bench_cycles_per_candidate,456
+pdcch_blind_decoder_l8_b,bench_decode_cycles,2012
+pdcch_blind_decoder_l8_b,cell_area_um2,3336.37
+pdcch_blind_decoder_l8_b,core_area_um2,208703
+pdcch_blind_decoder_l8_b,die_area_um2,210681
+pdcch_blind_decoder_l8_b,excepted_endpoints,0
+pdcch_blind_decoder_l8_b,exceptions,2
+pdcch_blind_decoder_l8_b,hold_slack_ns,0.003773
+pdcch_blind_decoder_l8_b,period_ns,1.25
+pdcch_blind_decoder_l8_b,power_mw,242.906
+pdcch_blind_decoder_l8_b,setup_slack_ns,0.057436
+pdcch_blind_decoder_l8_b,synth_cells,16586
+pdcch_blind_decoder_l8_b,timed_endpoints,21638
+pdcch_blind_decoder_l8_b,wire_length_um,264536
 polar_list_decoder,bench_decode_cycles,2008
 polar_list_decoder,cell_area_um2,4170.54
 polar_list_decoder,core_area_um2,10987.5
@@ -82,3 +96,17 @@ polar_list_decoder_l8,setup_slack_ns,0.053342
 polar_list_decoder_l8,synth_cells,41529
 polar_list_decoder_l8,timed_endpoints,30946
 polar_list_decoder_l8,wire_length_um,387541
+polar_list_decoder_l8_b,bench_decode_cycles,2008
+polar_list_decoder_l8_b,cell_area_um2,6875.97
+polar_list_decoder_l8_b,core_area_um2,17452.3
+polar_list_decoder_l8_b,die_area_um2,18046
+polar_list_decoder_l8_b,eco_disturbance_pct,0.310057
+polar_list_decoder_l8_b,excepted_endpoints,0
+polar_list_decoder_l8_b,exceptions,2
+polar_list_decoder_l8_b,hold_slack_ns,0.001004
+polar_list_decoder_l8_b,period_ns,1.25
+polar_list_decoder_l8_b,power_mw,51.1964
+polar_list_decoder_l8_b,setup_slack_ns,0.035793
+polar_list_decoder_l8_b,synth_cells,41529
+polar_list_decoder_l8_b,timed_endpoints,30946
+polar_list_decoder_l8_b,wire_length_um,387710
