@@ -46,9 +46,10 @@ checked, each into a folder of its own:
 
    SIGNOFF PASS polar_list_decoder_l8: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS pdcch_blind_decoder_l8: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS polar_list_decoder_l8_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The bars of the two B-stepping configurations were still running when this record was
-written.
+The bars of the B-stepping top, which cannot pass while ``frozen`` and its goal are open,
+were still running when this record was written.
 
 Own checks
 ----------

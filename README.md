@@ -75,7 +75,8 @@ and +1.0 ps (FF). Release 2.1 is declared from that run, with the open top liste
 2.0 still builds from commit `349a7c4`, and the released block's scripts are unchanged since
 commit `8fb43ee`, at which it was rebuilt. The release bars, run in the project on that
 build with `lock` checked, pass on `polar_list_decoder_l8` (30 passed) and
-`pdcch_blind_decoder_l8` (31 passed); those of the two B-stepping configurations are
+`pdcch_blind_decoder_l8` (31 passed) and `polar_list_decoder_l8_b` (30 passed). Those of
+the B-stepping top cannot pass while its two `tool:` rows are open, and their run is
 recorded in the run record "Clean sign-off run of release 2.1".
 
 RTL freeze is declared at commit `0145e60`. The base routed databases are built by the RTL,
