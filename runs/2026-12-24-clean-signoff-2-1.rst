@@ -48,8 +48,11 @@ checked, each into a folder of its own:
    SIGNOFF PASS pdcch_blind_decoder_l8: 31 passed; not applicable: frozen, antenna, rebuilt
    SIGNOFF PASS polar_list_decoder_l8_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The bars of the B-stepping top, which cannot pass while ``frozen`` and its goal are open,
-were still running when this record was written.
+The bars of the B-stepping top cannot pass while ``frozen`` and its goal are open. Their run
+(at three threads beside the others) was stopped after 76 minutes, at the end of the working
+session: 25 checks had passed, ``frozen`` had failed with the same refusal as in the clean
+run, and ``drc``, ``mutants``, ``goals`` and ``record`` had not finished. They were not run to
+the end.
 
 Own checks
 ----------

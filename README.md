@@ -76,8 +76,9 @@ and +1.0 ps (FF). Release 2.1 is declared from that run, with the open top liste
 commit `8fb43ee`, at which it was rebuilt. The release bars, run in the project on that
 build with `lock` checked, pass on `polar_list_decoder_l8` (30 passed) and
 `pdcch_blind_decoder_l8` (31 passed) and `polar_list_decoder_l8_b` (30 passed). Those of
-the B-stepping top cannot pass while its two `tool:` rows are open, and their run is
-recorded in the run record "Clean sign-off run of release 2.1".
+the B-stepping top cannot pass while its two `tool:` rows are open; their run was stopped
+before its end, with 25 checks passed and `frozen` failed (run record "Clean sign-off run of
+release 2.1").
 
 RTL freeze is declared at commit `0145e60`. The base routed databases are built by the RTL,
 constraints and flow scripts of commit `118455c`; they stay as they are, and the B-stepping
