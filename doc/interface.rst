@@ -58,6 +58,9 @@ A reset of the ``clk`` domain alone has these effects.
 * A write to ``CONTROL`` with ``START`` set, while the ``clk`` domain is in reset, is
   answered with SLVERR and has no effect.
 * The configuration registers keep their values.
+* In the C-stepping, the search number returns to 0, and ``STATUS.SEARCH`` reads 0 while
+  the domain is in reset and after it until the next accepted ``START`` is copied. The queue
+  is emptied, so no DCI of an older number leaves after the reset.
 
 A reset of the ``axi_clk`` domain alone has these effects.
 
@@ -72,6 +75,8 @@ A reset of the ``axi_clk`` domain alone has these effects.
 * A CORESET being received goes on being received. Its geometry was copied at its opener.
 * An opener accepted while the domain is in reset, or later but before
   ``CORESET_GEOMETRY`` is written again, finds ``N_RB`` = 0 and stores nothing.
+* In the C-stepping, the search number keeps its value, and DCIs waiting on ``dci_ready``
+  keep theirs.
 
 No reset, of one side or of both, ever creates or repeats a start command or a done event.
 
@@ -182,7 +187,10 @@ stalls, and ``DONE`` waits with it.
      - payload size ``A``
    * - 52:51
      - decoder that decoded it
-   * - 63:53
+   * - 55:53
+     - ``SEARCH``, number of the search that decoded the candidate (C-stepping; reserved and
+       0 in the base and the B-stepping), see "Search number"
+   * - 63:56
      - reserved
 
 .. list-table:: candidate tag
@@ -305,7 +313,8 @@ addresses read 0. Address bits 1 and 0 are ignored, and no address aliases anoth
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``BUSY``, bit 1 ``CORESET_READY``, bit 2 ``DONE``
+     - bit 0 ``BUSY``, bit 1 ``CORESET_READY``, bit 2 ``DONE``, bits 5:3 ``SEARCH``
+       (C-stepping; reserved and 0 in the base and the B-stepping), see "Search number"
    * - 0x010
      - ``CORESET_GEOMETRY``
      - RW
@@ -401,6 +410,41 @@ in order, and within each the aggregation levels in increasing order, the candid
 increasing ``m`` and the DCI sizes in increasing index. A search ends when every candidate
 has been decoded and its result has reached the output queue. The DCIs that it found may
 still be waiting on ``dci_ready`` then.
+
+Search number
+~~~~~~~~~~~~~
+
+The C-stepping numbers the searches, so that the processor can tell one search's DCIs from
+the next one's without counting beats against ``STAT_DCIS``. The base and the B-stepping
+have no search number: bits 55:53 of a DCI header and bits 5:3 of ``STATUS`` are reserved
+and 0 there.
+
+* A 3-bit search number in the ``clk`` domain is 0 after a reset of that domain. It steps
+  in the ``clk`` cycle in which an accepted ``START``'s configuration is copied, from 0 or 7
+  to 1 and otherwise by one. Search numbers therefore run from 1 to 7, the eighth search
+  after a reset is search 1 again, and 0 means only that no search has begun since the
+  ``clk`` domain's reset.
+* Each DCI header carries in bits 55:53 the number of the search that decoded its
+  candidate. The number is written into the header as the header enters the result queue.
+  Every result of a search has entered the queue before the search ends, and the next
+  copy comes only after a later ``START`` has been accepted, so a DCI keeps the number of
+  its own search when it leaves after the next search has started.
+* ``STATUS`` bits 5:3 give the number of the search that the last copied ``START`` began.
+  They are read like ``BUSY`` and ``CORESET_READY``: 0 while the ``clk`` domain is in
+  reset, and from the first read whose handshake comes after that of an accepted
+  ``START``, the new number.
+* A ``START`` refused with SLVERR never steps the number. A ``START`` whose write
+  handshake falls on the edge at which the ``clk`` domain enters reset is answered with
+  OKAY but dropped by the ``clk`` side, so the number returns to 0 with the reset and stays
+  there, and ``BUSY`` reads 0.
+* A reset of the ``axi_clk`` domain alone leaves the number and the waiting DCIs as they
+  are. A reset of the ``clk`` domain alone returns the number to 0 and empties the queue.
+* A number tells searches apart only within seven in a row. The processor must take every
+  DCI of a search before it starts the seventh search after it, which has the same number.
+  A search that finds nothing adds no DCI, so without that rule a DCI held by a low
+  ``dci_ready`` could wait through seven searches and meet a later search of the same
+  number.
+* No port, pin, clock, mode, reset length or port budget changes.
 
 Scan
 ----

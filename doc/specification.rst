@@ -1200,6 +1200,55 @@ revisions, by class, and fails above 6%. The sign-off configurations of the B-st
 hold a coarser figure as a goal, the sum of the added, resized and moved cells that the
 frozen check reports over the same base figure.
 
+C-stepping
+----------
+
+The C-stepping adds the search number of the Interface chapter, section Search number, to
+the B-stepping at 800 MHz. It changes the top alone: the B-stepping partitions are its
+macros as they are, and the base, the B-stepping, the partition and the list-8 derivative
+do not change. No port, pin, clock, mode, reset length or port budget changes.
+
+In the RTL the number is a 3-bit register in the search control, clocked by the gated
+clock of the configuration copy, whose gate opens on the copy and in reset, so the counter
+needs no clock gate of its own. The result queue writes it into bits 55:53 of a header in
+place of the zeros there, and the register slave reads it into ``STATUS`` bits 5:3 through
+the same single-cycle ``clk`` to ``axi_clk`` path as ``BUSY``. The released RTL and
+testbench stay as they are, so that ``make`` builds the released databases unchanged. The
+C-stepping's RTL and testbench are patches that ``make`` applies to copies of the files
+that they touch, and the synthesis of the patched copy is the netlist that the layout is
+proved against.
+
+The layout is a scripted functional ECO on the B-stepping top's routed database, at a
+pinned thread count. Synthesis numbers its combinational cells afresh on every run, so
+the round takes only the three counter flip-flops' names from the synthesis of the
+patched copy, since equivalence pairs registers by name. The gates are written into the
+round under a name prefix of the change's own that no start cell uses, and a name that
+already exists stops the round. Every object is found by name.
+
+* Each new gate is placed at the centre of its connections and legalized with no start
+  cell moved. The routed database has fill in every empty site, so fill is removed only
+  where a new cell goes and inserted again after routing.
+* The counter is placed beside a leaf buffer of the copy clock and hung on that leaf, so
+  that the copy registers' hold from the ``axi_clk`` configuration registers, a bare
+  clock-to-output across the two trees, is not eaten by a long new branch. The leaf's
+  hold is timed in both modes before routing.
+* The counter's output net is buffered, since it reaches both the queue's input and the
+  register slave's read path.
+* The counter's scan flip-flops are stitched between two flip-flops of the nearest top
+  ``clk`` chain, which grows by three, so no chain mixes clocks.
+* Only the changed nets are routed again, incrementally. A timing repair follows only if
+  the change leaves a violation.
+
+At most 1% of the B-stepping top's cells (20,077, so about 200) may be added, removed,
+resized, swapped in Vt or moved, counted as in section Disturbance count with the B-stepping
+top as the base. The sign-off configuration ``pdcch_blind_decoder_c`` proves the layout
+against the synthesis of the patched copy (``equiv``) and the patched RTL (``rtl``), and its
+frozen table starts from the B-stepping top's routed layout, keeping ports, pins, pin
+order, outline and placement, with the three removed header gates named as exceptions. Everything the
+B-stepping top meets holds here too, with flat timing across the hierarchy in both modes,
+the clock report's 30 ps, the SLVT share, IR drop, utilization, scan shift through every
+chain and the four-state check on the patched RTL.
+
 List size
 ---------
 

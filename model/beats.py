@@ -69,8 +69,13 @@ def result_beats(candidate, list_size=LIST_SIZE):
     return [header] + payload_words(result.payload)
 
 
-def dci_words(candidate):
+def dci_words(candidate, search=0):
+    """DCI beats as the block sends them. Bits 52:51 (the decoder) are left 0, since the model
+    does not dispatch. search is the search number of the C-stepping, which goes into bits
+    55:53; the base and the B-stepping send 0 there, and so do the vectors."""
+    if not 0 <= search <= 7:
+        raise ValueError(f"search number {search} is not 0 to 7")
     result = candidate.result
     header = (candidate.tag | candidate.first_cce << 16 | result.rnti << 24 | result.rnti_index << 40
-              | candidate.A << 43)
+              | candidate.A << 43 | search << 53)
     return [header] + payload_words(result.payload)

@@ -324,6 +324,26 @@ def test_scenario_files_match_model():
         assert case.dcis == [dci_words(c) for c in passing], path.name
 
 
+
+def test_search_number_in_header():
+    # the C-stepping's search number sits in header bits 55:53 and changes nothing else
+    path = CASES / "quick.hex"
+    case = read_top_case(path)
+    found = [c for c in receiver.search(case.beats, configuration(case)) if c.result.passed]
+    assert found, "no DCI in the quick case"
+    for search in range(8):
+        words = dci_words(found[0], search)
+        assert (words[0] >> 53) & 7 == search
+        assert words[0] & ~(7 << 53) == dci_words(found[0])[0]
+        assert words[0] >> 56 == 0
+        assert words[1:] == dci_words(found[0])[1:]
+    for bad in (-1, 8):
+        try:
+            dci_words(found[0], bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"search number {bad} was taken")
+
 def test_decoder_files_match_model():
     paths = sorted(CASES.glob("decoder_*.hex"))
     assert paths, "no decoder files"
