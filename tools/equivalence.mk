@@ -36,5 +36,11 @@ equiv-eco-partition:
 equiv-eco-top:
 	$(call prove_eco,$(top),$(top_eco_reference),$(top_eco_candidate),$(top_flow),clk axi_clk)
 
+# functional ECO: the routed database against the synthesis of the changed RTL
+# arguments: level, synthesized netlist, candidate, the level's flow call, clocks
+prove_functional = TOP=$(1) THREADS=$(NUM_CORES) WALL_S=$(equivalence_wall_s) CLOCKS='$(5)' \
+	LIBS="$$($(4) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: *//p')" \
+	tools/equiv_functional.sh $(equivalence_eco_work)/$(1)_functional $(2) $(3)
+
 # this file comes ahead of the first target of the Makefile, whose default goal stays as it was
 .DEFAULT_GOAL :=
