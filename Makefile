@@ -287,7 +287,7 @@ top-scan-test: $(top_results)/3_place.odb $(partition_results)/6_final.odb
 		$(top_results)/3_place.odb $(top_reports)/scan_chains.tsv \
 		$(partition_results)/6_final.odb $(partition_reports)/scan_chains.tsv
 
-# both revisions of every level from a clean checkout to GDS, the sign-off command on each,
+# every revision of every level from a clean checkout to GDS, the sign-off command on each,
 # the project's own checks that it does not make, and the hand-off views; every step runs and
 # any failure fails the target, and is the next piece of work
 .PHONY: signoff release own-checks
@@ -309,13 +309,14 @@ signoff: final views top-final
 	signoff run signoff/$(top).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
+	$(MAKE) --no-print-directory signoff-c || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
-# the release bars on all four configurations, once make signoff has built them
+# the release bars on all five configurations, once make signoff has built them
 release:
 	status=0; \
-	for config in $(partition) $(top) $(partition)_b $(top)_b; do \
+	for config in $(partition) $(top) $(partition)_b $(top)_b $(top)_c; do \
 		signoff run signoff/$$config.toml -j $(NUM_CORES) --release || status=1; \
 	done; \
 	exit $$status
@@ -334,3 +335,4 @@ include tests/hold_causes.mk
 include tests/arc_gap.mk
 include model/studies.mk
 include l8.mk
+include c.mk

@@ -41,4 +41,4 @@ handoff-b:
 	$(call handoff_level,$(partition_flow) FLOW_VARIANT=eco$(partition_eco_rounds) SDC_FILE=$(partition_eco_sdc),$(handoff_dir)/b/$(partition),$(partition_eco_last)/6_final.odb,$(partition_b),$(partition_b_views),build/signoff/$(partition)_b,$(partition))
 	$(call handoff_level,$(top_flow) FLOW_VARIANT=eco$(top_eco_rounds) SDC_FILE=$(top_eco_sdc) $(top_eco_flow_variables),$(handoff_dir)/b/$(top),$(top_eco_last)/6_final.odb,$(top_b),$(top_work)/views_b,build/signoff/$(top)_b,$(top))
 
-handoff: handoff-base handoff-b
+handoff: handoff-base handoff-b handoff-c
