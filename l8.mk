@@ -156,13 +156,9 @@ changed-picture:
 	mkdir -p $(changed_pictures)
 	$(PYTHON) eco/changed_cells.py $(partition_final)/final.def $(partition_b)/final.def \
 		$(changed_pictures)/$(partition)_changed.txt
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(partition_b)/final.def \
-	CHANGED_CELLS=$(CURDIR)/$(changed_pictures)/$(partition)_changed.txt \
-	PICTURE=$(CURDIR)/$(changed_pictures)/$(partition)_b.png \
-	$(partition_flow) run OPENROAD_EXE=$(shell command -v openroad) \
-		RUN_SCRIPT=$(CURDIR)/eco/changed_picture.tcl RUN_LOG_NAME_STEM=7_changed_picture
-	/usr/bin/python3 flow/common/small_picture.py $(changed_pictures)/$(partition)_b.png \
-		runs/pictures/$(partition)_b_changed.png 360
+	/usr/bin/python3 eco/changed_picture.py $(partition_b)/final.def $(changed_pictures)/$(partition)_changed.txt \
+		runs/pictures/$(partition)_b_changed.png --lef $(wildcard $(platform_dir)/lef/fakeregfile_*.lef) \
+		--width 360 --title "$(partition) B-stepping: touched cells"
 
 pictures-l8-b:
 	$(l8_make) changed-picture
