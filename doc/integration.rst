@@ -12,9 +12,11 @@ block's southwest corner.
 Revisions
 ---------
 
-Two revisions are delivered. They share the RTL, the function, the outline, the pins, the
-macros and the power grid, and differ in their clock periods and in the cells that the
-timing ECO adds, resizes, swaps or moves.
+Three revisions are delivered. The base and the B-stepping share the RTL, the function, the
+outline, the pins, the macros and the power grid, and differ in their clock periods and in
+the cells that the timing ECO adds, resizes, swaps or moves. The C-stepping is the
+B-stepping top with the search number of the Interface chapter added by a functional ECO.
+It uses the B-stepping partition as it is.
 
 .. list-table::
    :header-rows: 1
@@ -22,27 +24,44 @@ timing ECO adds, resizes, swaps or moves.
    * - item
      - base (first stepping)
      - B-stepping
+     - C-stepping
    * - ``clk`` period
      - 1.299 ns (770 MHz)
+     - 1.250 ns (800 MHz)
      - 1.250 ns (800 MHz)
    * - ``axi_clk`` period
      - 2.598 ns
      - 2.500 ns
+     - 2.500 ns
    * - scan shift, both clocks
+     - 10 ns
      - 10 ns
      - 10 ns
    * - port budgets
      - shares of the periods above (see `Port budgets`_)
      - the same shares of the periods above
+     - as the B-stepping
    * - SLVT share of cells
      - at most 25%
      - at most 35%
+     - at most 35%
+   * - function
+     - the frozen RTL
+     - the frozen RTL
+     - the frozen RTL with the search number (DCI header bits 55:53, ``STATUS`` bits 5:3)
    * - layout
      - built from the frozen RTL by ``make signoff``
      - the base routed databases of both levels after timing-ECO rounds
+     - the B-stepping top's routed database after one functional-ECO round; the
+       B-stepping partition
+   * - scan chain 19
+     - 1,467 flip-flops, inverting
+     - as the base
+     - 1,470 flip-flops, not inverting
    * - GDS
      - first set, both levels
      - second set, both levels
+     - third set, top alone, with the B-stepping partition merged in
 
 The B-stepping is made from the signed-off routed databases of both levels of the base by
 timing-ECO rounds of sizing, Vt swaps and buffering at 1.250 ns. A round may add, resize,
@@ -401,30 +420,32 @@ inverted output along the chain, so a chain of odd length inverts its data.
      - ``axi_clk``
      - 473
      - yes
-     - ``u_registers.write_data[24]`` to
-       ``u_registers.g_search_space[0].u_ss_config.value[15]``
+     - ``u_registers.write_word[3]`` to ``u_registers.u_slot.value[2]``
    * - 17
      - ``clk``
      - 1,466
      - no
-     - ``u_ingest.write_data[5]`` to ``u_buffer.g_bank[7].read_data[9]``
+     - ``u_ingest.write_data[24]`` to ``u_buffer.g_bank[7].read_data[33]``
    * - 18
      - ``clk``
      - 1,467
      - yes
-     - ``u_buffer.g_bank[7].read_data[17]`` to ``u_search_control.search_cycles[28]``
+     - ``u_buffer.g_bank[7].read_data[46]`` to ``u_search_control.stat_search_cycles[10]``
    * - 19
      - ``clk``
      - 1,467
      - yes
-     - ``u_search_control.search_cycles[13]`` to ``u_result_slice3.main_data[35]``
+     - ``u_search_control.search_cycles[5]`` to ``u_candidate_slice3.main_data[38]``
 
 The 20 chains hold 24,989 flip-flops, 5,029 in each partition copy and 4,873 of the top.
 Within a level each chain is stitched by location in columns of alternating direction, and
 the ports of a partition chain pass through the top by buffers alone. The scan shift
 simulation of the routed netlists (``make scan-test-routed``) shifted 128 bits through
 each chain and found these lengths and inversions. The B-stepping keeps the chains as they
-are.
+are. The C-stepping stitches its three counter flip-flops ``u_search_control.search_number[0]``
+to ``[2]`` into chain 19, between ``u_search_control.search_ss_config[58]`` and
+``u_search_control.search_ss_config[86]``, so that chain has 1,470 flip-flops and does not
+invert. Its other 19 chains are those of the B-stepping.
 
 Running a search
 ----------------
@@ -453,9 +474,10 @@ decoders sustain one candidate decode every 600 ``clk`` cycles.
 Hand-off views
 --------------
 
-``make signoff`` builds both revisions of both levels from a clean checkout and ends with
+``make signoff`` builds every revision of both levels from a clean checkout and ends with
 ``make handoff``, which writes every view of each level and revision into
-``build/handoff/REVISION/LEVEL/`` (``base`` or ``b``). The partition is built first, and the
+``build/handoff/REVISION/LEVEL/`` (``base``, ``b``, or ``c`` for the C-stepping top, whose
+partition views are those in ``b``). The partition is built first, and the
 top is built against the partition's views of the same revision and merges that
 partition's GDS into its own. ASAP7 has one extraction rule set, so the three SPEF files of
 a level hold the same parasitics.
