@@ -27,8 +27,8 @@ $(eval $(call c_patch_rule,four_state,$(c_dir)/four_state.patch))
 
 c-sources: $(c_sources)/.rtl $(c_sources)/.bench $(c_sources)/.four_state
 
-$(c_design): $(c_sources)/.rtl $(c_sources)/.bench $(eco_work)/designs/$(top).json $(c_dir)/design.py $(c_dir)/bench_runs.txt
-	$(PYTHON) $(c_dir)/design.py $(eco_work)/designs/$(top).json $(c_sources) $(c_dir)/bench_runs.txt $@
+$(c_design): $(c_sources)/.rtl $(c_sources)/.bench $(eco_work)/designs/$(top).json $(c_dir)/design.py
+	$(PYTHON) $(c_dir)/design.py $(eco_work)/designs/$(top).json $(c_sources) $@
 
 # everything that the sign-off command reads before layout
 c-inputs: $(c_design) $(eco_work)/constraints/$(top).sdc

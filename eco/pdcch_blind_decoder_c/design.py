@@ -1,6 +1,7 @@
 """Writes the C-stepping's design description from the B-stepping's: every source and
-testbench file that the C-stepping patches is taken from the patched copies, and the
-C-stepping's testbench runs follow the released ones."""
+testbench file that the C-stepping patches is taken from the patched copies. The runs stay
+the released twelve, the most that a bench may have, and the patched testbench adds the
+search number's cases to them."""
 import argparse
 import json
 import os
@@ -8,7 +9,6 @@ import os
 parser = argparse.ArgumentParser()
 parser.add_argument("base", help="design description of the B-stepping top")
 parser.add_argument("sources", help="folder of the patched copies, relative to the project")
-parser.add_argument("runs", help="file of the C-stepping's added plusargs, one run a line")
 parser.add_argument("output")
 args = parser.parse_args()
 
@@ -22,10 +22,6 @@ def patched(path):
 
 design["files"] = [patched(path) for path in design["files"]]
 design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
-runs = [line.strip() for line in open(args.runs) if line.strip() and not line.startswith("#")]
-if not runs:
-    raise SystemExit(f"{args.runs}: no testbench runs")
-design["bench"]["plusargs"] += runs
 
 os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
 with open(args.output, "w") as file:
