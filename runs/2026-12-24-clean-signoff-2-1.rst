@@ -135,6 +135,7 @@ Not checked
 -----------
 
 The four-state check is an RTL check and was not run on the B-stepping netlists as a standing
-check (one trial is described in the README's open items). No standing check holds the
-B-stepping's macros, copies and supply nets to the base's; they were compared once. The
+check (one trial is described in the reference manual's chapter Releases and status,
+section Checks of the B-stepping). No standing check holds the B-stepping's macros, copies
+and supply nets to the base's; they were compared once. The
 macros' views are typical-only, so timing through them, power and IR drop are estimates.
