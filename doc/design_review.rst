@@ -13,7 +13,10 @@ derivative. Cases F1 to F9 come from an independent review of that section's flo
 change to the plan, by a reviewer who had only the requirements and the plan. Cases E1 to
 E7 come from an independent review of the derivative's B-stepping, which the plan had not
 foreseen, by a reviewer who had only the requirements, the plan and the specification's
-chapters on timing, power and the B-stepping. The fixes are given as built. Every testbench run named below passes on the RTL as committed, and
+chapters on timing, power and the B-stepping. Cases G1 to G5 come from a review of the
+plan's section on the C-stepping (the search number), and cases H1 to H8 from an
+independent review of the change itself by a reviewer who had only the requirements, the
+specification and the change. The fixes are given as built. Every testbench run named below passes on the RTL as committed, and
 run records are named by their titles.
 
 .. list-table::
@@ -463,6 +466,109 @@ run records are named by their titles.
      - Corrected to 1,900 sites in the specification. The flow setting's comment, which
        counts the die's sites, is left as released.
      - the routed targets check of the partition's outline
+   * - G1
+     - The round was to create the new cells under the names that synthesis of the patched
+       copy gives them. Synthesis numbers combinational cells afresh, so a generated name
+       can belong to an unrelated start cell, and creation fails or a connection by name
+       rewires the wrong cell.
+     - serious
+     - Only the three counter flip-flops take their names from the patched synthesis. The
+       gates are written into the round under the prefix ``c_search_``, and nets carry a
+       suffix of their own, since a cell and a net of one name break the Verilog netlist.
+       A start cell or net with the prefix, or an existing name, stops the round.
+     - sign-off's ``equiv`` (against the patched synthesis) and ``rtl``; ``make equiv-c``
+   * - G2
+     - The routed top has fill in every empty site, so a new cell legalized with every
+       start cell fixed finds no site, and removing fill wholesale counts it as removed
+       start cells.
+     - serious
+     - Each new cell goes into the nearest run of free or filled sites that holds it, only
+       the fill that it covers is removed, and fill is inserted again after routing under
+       the change's prefix. Fill and taps are outside the frozen placement and the count.
+     - sign-off's ``frozen`` (placement) and ``drc``; ``make eco-disturbance-c``
+   * - G3
+     - The counter placed by its data and hung on a copy-clock leaf afterwards could load
+       that leaf with a long branch and eat the copy registers' hold from the ``axi_clk``
+       configuration registers.
+     - minor
+     - The counter is placed beside the copy-clock leaf buffer nearest its loads and hung
+       on it. The leaf's worst hold is timed before routing in both modes, on the placed
+       and the start database, and the round stops on a loss of more than 2 ps.
+     - the round's leaf hold check; sign-off's ``slack`` at FF in both modes; the clock
+       report
+   * - G4
+     - The counter's output was expected to reach loads 150 um apart, beyond what a
+       flip-flop drives within the slew limit.
+     - minor
+     - The queue's input and the ``STATUS`` read lie about 45 um apart in the built
+       layout. Each counter bit drives them through an inverter of its own, and the
+       nets are timed after routing.
+     - sign-off's ``electrical`` and ``slack``
+   * - G5
+     - With numbers modulo 8 from 0 the eighth search reads 0, a ``START`` answered OKAY
+       on the edge at which the ``clk`` reset asserts is dropped, and a DCI held on
+       ``dci_ready`` across searches that find nothing can meet a later search of its
+       number.
+     - minor
+     - Numbers run 1 to 7, 0 means only that no search has begun since the reset, and the
+       processor takes every DCI of a search before it starts the seventh search after it.
+     - the C-stepping testbench's search runs (run record "C-stepping of the released
+       block, round 1")
+   * - H1
+     - Three more flip-flops in a chain change its length and, since each inverts, its
+       inversion, while the chain table and a tester still expect the B-stepping's chain.
+     - serious
+     - The round writes the C-stepping's chain report. Chain 19 grows to 1,470 flip-flops
+       and no longer inverts, as the Integration chapter states.
+     - ``make scan-test-c`` against the round's chain report
+   * - H2
+     - The leaf's hold before routing is judged on parasitics estimated from placement,
+       which read the routed clock trees far from sign-off, so the round could pass while
+       sign-off's hold fails.
+     - serious
+     - The round's check compares the placed database with its start under the same
+       estimate, and judges only the loss. The absolute judgment is sign-off's hold at FF
+       in both modes on extracted parasitics, and a repair follows only if that fails.
+     - sign-off's ``slack``; ``make hold-causes-c``
+   * - H3
+     - The change had no testbench patch when it was reviewed, so no rule of the search
+       number was tested.
+     - serious
+     - The C-stepping testbench checks the number in every header and every ``STATUS``
+       read, and adds the search, reset and held-DCI cases.
+     - sign-off's ``bench`` and ``mutants`` on the patched RTL
+   * - H4
+     - The rule "before it starts search n + 7 (counted modulo 7)" reduces to n and cannot
+       be checked.
+     - minor
+     - The Interface chapter now says the seventh search after it, which has the same
+       number.
+     - the testbench's held-DCI case
+   * - H5
+     - "The number stays 0" after a ``START`` on the reset's first edge is wrong when a
+       search ran before: the number returns to 0 with the reset.
+     - minor
+     - Reworded in the Interface chapter.
+     - the testbench's ``START``-into-reset case
+   * - H6
+     - The specification did not say which netlist the C-stepping is proved against and
+       which database the 1% counts from.
+     - minor
+     - The specification's C-stepping chapter names the patched synthesis, the patched RTL
+       and the B-stepping top as the base of the count and of the frozen table.
+     - sign-off's ``equiv``, ``rtl`` and ``frozen``
+   * - H7
+     - Fill removed only at a site known in advance stops the round when a gate's target
+       falls on a standard cell, and refill under names the base uses collides.
+     - minor
+     - As for G2, with refill under the change's prefix.
+     - the round, DRC-clean, with no start cell moved
+   * - H8
+     - The Integration chapter had no C-stepping: no revision column, chain change or
+       hand-off folder.
+     - minor
+     - Added.
+     - ``make handoff`` (``build/handoff/c``)
 
 One review also noted that a list size other than 8 changes the macro count. The design
 keeps one path memory per path, so the block has 8 + 4 (``LIST_SIZE`` + 1) macros, which

@@ -486,6 +486,15 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - DEFs and netlists identical to release 1.2's
+   * - C-stepping of the released block, round 1
+     - top at 1.250 ns, on the B-stepping top
+     - GDS, sign-off without bench, drc, lvs and mutants; own checks
+     - 38.1
+     - 0
+     - 3.6
+     - 0
+     - 0
+     - 21 cells added and 3 removed of 20,077 (0.12%)
    * - clean sign-off run of release 2.1
      - both revisions of both derivative levels, commit 1e85d3d
      - GDS, sign-off of four configurations (B top open on two tool rows), own checks, hand-off views
@@ -535,3 +544,4 @@ both the router's checker and the kit's deck.
    2026-12-24-eco-l8-top-round1
    2026-12-24-released-block-rebuilt
    2026-12-24-clean-signoff-2-1
+   2026-12-25-eco-c-top-round1
