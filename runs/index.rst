@@ -450,6 +450,15 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - partition 52.16%, L at 52.04%
+   * - C-stepping of the released block, round 1
+     - top at 1.250 ns, on the B-stepping top
+     - GDS, sign-off without bench, drc, lvs and mutants; own checks
+     - 38.1
+     - 0
+     - 3.6
+     - 0
+     - 0
+     - 21 cells added and 3 removed of 20,077 (0.12%)
    * - B-stepping of the list-8 derivative, partition round 1
      - list-8 partition at 1.250 ns
      - GDS, sign-off (29 passed, record open)
@@ -486,15 +495,6 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - DEFs and netlists identical to release 1.2's
-   * - C-stepping of the released block, round 1
-     - top at 1.250 ns, on the B-stepping top
-     - GDS, sign-off without bench, drc, lvs and mutants; own checks
-     - 38.1
-     - 0
-     - 3.6
-     - 0
-     - 0
-     - 21 cells added and 3 removed of 20,077 (0.12%)
    * - clean sign-off run of release 2.1
      - both revisions of both derivative levels, commit 1e85d3d
      - GDS, sign-off of four configurations (B top open on two tool rows), own checks, hand-off views
