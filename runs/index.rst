@@ -450,15 +450,6 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - partition 52.16%, L at 52.04%
-   * - C-stepping of the released block, round 1
-     - top at 1.250 ns, on the B-stepping top
-     - GDS, sign-off without bench, drc, lvs and mutants; own checks
-     - 38.1
-     - 0
-     - 3.6
-     - 0
-     - 0
-     - 21 cells added and 3 removed of 20,077 (0.12%)
    * - B-stepping of the list-8 derivative, partition round 1
      - list-8 partition at 1.250 ns
      - GDS, sign-off (29 passed, record open)
@@ -504,6 +495,15 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - partition 52.16%, L at 52.04%
+   * - C-stepping of the released block, round 1
+     - top at 1.250 ns, on the B-stepping top
+     - GDS, sign-off without bench, drc, lvs and mutants; own checks
+     - 38.1
+     - 0
+     - 3.6
+     - 0
+     - 0
+     - 21 cells added and 3 removed of 20,077 (0.12%)
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
