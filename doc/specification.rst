@@ -1249,6 +1249,12 @@ B-stepping top meets holds here too, with flat timing across the hierarchy in bo
 the clock report's 30 ps, the SLVT share, IR drop, utilization, scan shift through every
 chain and the four-state check on the patched RTL.
 
+The built round (run record "C-stepping of the released block, round 1") added 21 cells and
+removed 3, 0.12% of the B-stepping top, with no start cell resized, swapped or moved. The
+counter's loads lie about 45 um apart, nearer than the plan expected, so one inverter on
+each bit drives both. Setup at SS (+38.1 ps) and hold at FF (+3.6 ps) are those of the
+B-stepping top, and chain 19 grows from 1,467 to 1,470 flip-flops.
+
 List size
 ---------
 
