@@ -567,7 +567,10 @@ Repeated lines
 written from, the four partition instances in the top RTL, shared lines of the two levels'
 clock hooks and of the two four-state benches, repeated fault targets in ``tests/checks.mk``,
 and the legalize-and-reroute steps that the hold stage (``flow/common/reroute.tcl``) shares
-with the B-stepping's round script, which stays as it is. They are left as they are.
+with the B-stepping's round script, which stays as it is. The C-stepping's equivalence script
+(``tools/equiv_functional.sh``) repeats the argument checks of the ECO rounds' script and
+the reference step of the placed partition's, whose scripts belong to released checks and
+stay as they are. They are left as they are.
 
 Make targets
 ------------
