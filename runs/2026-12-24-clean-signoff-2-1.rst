@@ -51,8 +51,24 @@ checked, each into a folder of its own:
 The bars of the B-stepping top cannot pass while ``frozen`` and its goal are open. Their run
 (at three threads beside the others) was stopped after 76 minutes, at the end of the working
 session: 25 checks had passed, ``frozen`` had failed with the same refusal as in the clean
-run, and ``drc``, ``mutants``, ``goals`` and ``record`` had not finished. They were not run to
-the end.
+run, and ``drc``, ``mutants``, ``goals`` and ``record`` had not finished.
+
+They were then run to the end once, on the same build with the same command version (1.6d),
+at six threads in 69 minutes (excerpt ``runs/excerpts/release_bars_l8_b_top.txt``). 29 checks
+passed, among them ``drc`` (3 of 3), ``mutants`` (2 of 2), ``lvs``, ``slack`` (36 of 36),
+``ir``, ``levels`` and ``record`` (16 of 16). ``antenna``, ``rebuilt`` and ``faults`` had
+nothing to judge. Two failed, as the two ``tool:`` rows of ``signoff/pending`` expect:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 41 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   ERROR goals        5 of 6 items passed, 0 s
+           error eco_disturbance_pct: this run measured no figure cells_added; ...
+   SIGNOFF FAIL pdcch_blind_decoder_l8_b (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+
+The release bars allow no open item, so both rows fail there. The command still refuses an
+unchanged layout, so the rows stay.
 
 Own checks
 ----------
