@@ -99,14 +99,32 @@ The first attempt stopped in sign-off's netlist reading: a new cell and a new ne
 same name (``c_search_carry``), which Verilog does not allow. New nets now carry the suffix
 ``_net``.
 
-The testbench's checks were each seen to fail once. With the cases as seven runs of their
-own, before they were folded into six of the released runs, each of these faults applied by
-hand to a copy of the patched RTL failed at least one run: the counter not reset (all runs),
-the counter not reset by a ``clk`` reset alone (5 runs), 7 stepping to 0 (6), the step at the
-search's launch instead of the copy (11), two header bits swapped (all), and the ``STATUS``
-field not cleared in reset (2: the reset sweeps). The four-state check of the patched RTL
-failed on the counter without its reset (``STATUS search number xxx after reset``). The
-folded bench was not run against the faults again.
+The testbench's checks were each seen to fail once. Each of these faults, applied by hand to
+a copy of the patched RTL, failed the committed testbench (the twelve runs, with the search
+number's cases folded into six of them) in the simulator:
+
+.. list-table:: faults in the patched RTL against the C-stepping testbench
+   :header-rows: 1
+
+   * - fault
+     - runs failing, of 12
+   * - counter not reset
+     - 12
+   * - counter not reset by a ``clk`` reset alone
+     - 4 (registers, opener, reset_clk, reset_both)
+   * - 7 steps to 0
+     - 5 (registers, coreset_sizes, rnti_list, reset_axi, reset_both)
+   * - the number steps at the search's launch instead of the copy
+     - 8
+   * - header bits 53 and 54 swapped
+     - 12
+   * - ``STATUS`` field not cleared while the ``clk`` domain is in reset
+     - 2 (opener, reset_clk: the reset sweeps)
+
+The last fault shows only to a read whose handshake falls on the first edge in reset, since
+the counter itself clears at that edge; no released case reads there. The four-state check
+of the patched RTL failed on the counter without its reset (``STATUS search number xxx
+after reset``).
 
 The whole sign-off of the C-stepping, its release bars and the own checks that read its
 sign-off folder (flat timing, clock report, hold causes, power by class, scan shift) are in
