@@ -149,9 +149,10 @@ four-state-c: $(c_four_state_files)
 	$(four_state_sim) -f $(c_four_state_files) --top top_tb
 
 # every chain of the routed C-stepping top, with the B-stepping partition in each copy; the
-# grown chain is checked against the round's own report
+# grown chain is checked against the round's own report, and is three flip-flops longer than
+# the top's other clk chains
 scan-test-c: $(c_results)/6_final.odb $(partition_eco_last)/6_final.odb
-	$(scan_shift) $(scan_work)/$(top)_c $(top)_scan_tb \
+	SCAN_CHAIN_SPREAD=4 $(scan_shift) $(scan_work)/$(top)_c $(top)_scan_tb \
 		$(c_results)/6_final.odb $(c_results)/scan_chains.tsv \
 		$(partition_eco_last)/6_final.odb $(partition_reports)/scan_chains.tsv
 

@@ -152,8 +152,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# chains of one clock differ by one flip-flop at most, or by SCAN_CHAIN_SPREAD where an ECO
+# grew a chain
+set spread [expr {[info exists ::env(SCAN_CHAIN_SPREAD)] ? $::env(SCAN_CHAIN_SPREAD) : 1}]
 dict for {clock list} $lengths {
-    if {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list] > 1} {
+    if {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list] > $spread} {
         lappend faults "chains of $clock are not balanced: $list"
     }
 }
