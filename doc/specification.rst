@@ -568,6 +568,10 @@ on ``scan_en``. No chain mixes clocks.
      - 17 to 19
      - the top's ``clk`` registers
 
+The stitching keeps the chains of one clock within one flip-flop of each other, and the
+scan shift check holds them to it. The C-stepping's three counter flip-flops lengthen chain
+19 alone, so its ``clk`` chains differ by up to four.
+
 The scan ports stand in the RTL of both levels with their outputs tied low until
 stitching. They are the only unregistered ports, because a registered ``scan_en`` would be
 shifted through its own flip-flop. Equivalence compares the levels in ``func`` with
