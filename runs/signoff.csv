@@ -28,6 +28,21 @@ pdcch_blind_decoder_b,setup_slack_ns,0.038119
 pdcch_blind_decoder_b,synth_cells,16604
 pdcch_blind_decoder_b,timed_endpoints,21638
 pdcch_blind_decoder_b,wire_length_um,242951
+pdcch_blind_decoder_c,bench_cycles_per_candidate,447
+pdcch_blind_decoder_c,bench_decode_cycles,2009
+pdcch_blind_decoder_c,cell_area_um2,3280.09
+pdcch_blind_decoder_c,core_area_um2,141256
+pdcch_blind_decoder_c,die_area_um2,142884
+pdcch_blind_decoder_c,eco_disturbance_pct,0.11954
+pdcch_blind_decoder_c,excepted_endpoints,0
+pdcch_blind_decoder_c,exceptions,2
+pdcch_blind_decoder_c,hold_slack_ns,0.003629
+pdcch_blind_decoder_c,period_ns,1.25
+pdcch_blind_decoder_c,power_mw,174.1
+pdcch_blind_decoder_c,setup_slack_ns,0.03813
+pdcch_blind_decoder_c,synth_cells,16737
+pdcch_blind_decoder_c,timed_endpoints,21650
+pdcch_blind_decoder_c,wire_length_um,243346
 pdcch_blind_decoder_l8,bench_cycles_per_candidate,456
 pdcch_blind_decoder_l8,bench_decode_cycles,2012
 pdcch_blind_decoder_l8,cell_area_um2,3336.37
