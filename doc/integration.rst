@@ -73,8 +73,9 @@ B-stepping are those of the base. Uncertainty, derates, corners and the port sha
 unchanged. Each round's WNS and its count of touched cells are handed over with the ECO
 scripts and the second GDS set.
 
-Both revisions of both levels are routed to GDS, and the whole sign-off run of each of the
-four configurations gives SIGNOFF PASS. Flat timing across the hierarchy, the clock report
+Every revision of both levels is routed to GDS, and the whole sign-off run of each of the
+five configurations (the C-stepping has its top alone) gives SIGNOFF PASS (run record
+"Clean sign-off run of release 1.3"). Flat timing across the hierarchy, the clock report
 and the SLVT share pass on both revisions as well (run record "Clean sign-off run of release
 1.2").
 

@@ -6,8 +6,8 @@ decodes with a list of 5 and holds 32 macros. The list-8 derivative
 ``pdcch_blind_decoder_l8`` decodes with a list of 8 and holds 44 macros. Each is delivered
 in two revisions at both levels: the base at 770 MHz (1.299 ns) and the B-stepping at
 800 MHz (1.250 ns), which timing-ECO rounds make from the base's routed databases with no
-logic change. A C-stepping of the released top, which adds the search number, is planned
-in the specification (section C-stepping) and has no results yet.
+logic change. The released block has a third revision, the C-stepping: the B-stepping top
+with the search number added by a functional ECO, on the B-stepping partition.
 
 Releases
 --------
@@ -45,6 +45,11 @@ Releases
      - ``1e85d3d``
      - "Clean sign-off run of release 2.1"
      - SIGNOFF PASS on three configurations, the B-stepping top SIGNOFF OPEN
+   * - 1.3
+     - released block in three revisions, with the C-stepping (search number)
+     - ``4fd6019``
+     - "Clean sign-off run of release 1.3"
+     - SIGNOFF PASS on all five configurations
 
 RTL freeze is declared at commit ``0145e60``. The base routed databases of the released block
 are built by the RTL, constraints and flow scripts of commit ``118455c``. They stay as they
@@ -131,6 +136,19 @@ build with ``lock`` checked, pass on ``polar_list_decoder_l8`` (30 passed),
 the B-stepping top cannot pass while its two ``tool:`` rows are open. Their run was stopped
 before its end, with 25 checks passed and ``frozen`` failed.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds the C-stepping of the released block: the search number of the Interface
+chapter, made as a functional ECO of the B-stepping top (run record "C-stepping of the
+released block, round 1"). In the clean run of commit ``4fd6019``, ``make signoff`` built
+all three revisions from an empty ``build/`` in 2 h 34 min and the sign-off command gave
+SIGNOFF PASS on all five configurations; the release bars, run in the project with ``lock``
+checked, pass on all five. The base and B-stepping layouts of both levels are identical (DEF
+and netlist) to release 1.2's. The run's last step, the hand-off views,
+stopped when the disk filled and was run again in the same clone. Release 1.2 still builds
+from ``118455c``, and releases 2.0 and 2.1 from ``349a7c4`` and ``1e85d3d``.
+
 Targets and results
 -------------------
 
@@ -163,7 +181,7 @@ top. Its partition is the B-stepping partition.
      - 1.299
      - 1.250
      - 1.250
-     - pending
+     - 1.250
      - sign-off ``period_ns``
    * - setup at SS
      - slack >= 0
@@ -171,7 +189,7 @@ top. Its partition is the B-stepping partition.
      - +67.3 ps
      - +37.1 ps
      - +38.1 ps
-     - pending
+     - +38.1 ps
      - sign-off
    * - hold at FF
      - slack >= 0
@@ -179,7 +197,7 @@ top. Its partition is the B-stepping partition.
      - +3.6 ps
      - +3.8 ps
      - +3.6 ps
-     - pending
+     - +3.6 ps
      - sign-off
    * - flat timing across the hierarchy, both modes
      - slack >= 0
@@ -187,47 +205,47 @@ top. Its partition is the B-stepping partition.
      - setup +43.7 ps (SS), hold +3.6 ps (FF)
      -
      - setup +32.2 ps (SS), hold +3.6 ps (FF)
-     - pending
-     - ``make flat-timing``, ``make flat-timing-b``
+     - setup +32.2 ps (SS), hold +3.6 ps (FF)
+     - ``make flat-timing``, ``-b``, ``-c``
    * - clock report (skew, partition insertion, crossings)
      - within 30 ps
      - passes
      - passes, top registers 26.7 ps
      -
      - passes, top registers 26.7 ps
-     - pending
-     - ``make clock-report``, ``make clock-report-b``
+     - passes, top registers 26.7 ps
+     - ``make clock-report``, ``-b``, ``-c``
    * - hold buffers
      -
      - 396
      - 1,095
      -
      -
-     - pending
-     - ``make hold-causes``
+     - 1,095
+     - ``make hold-causes``, ``-c``
    * - SLVT share
      - at most 25% base, 35% B and C
      - 0.4%
      - 0.9%
      - 0.6%
      - 0.9%
-     - pending
-     - ``make vt-share``, ``make vt-share-b``
+     - 0.9%
+     - ``make vt-share``, ``-b``, ``-c``
    * - cells touched by the ECO
      - at most 6% (B), 1% of the B top (C)
      -
      -
      - 196 of 26,624 (0.74%)
      - 3 of 20,077 (0.01%)
-     - pending
-     - ``make eco-disturbance``
+     - 24 of 20,077 (0.12%) against the B top, 21 added and 3 removed
+     - ``make eco-disturbance``, ``-c``
    * - static IR drop
      - 1.5% per level
      - 1.02%
      - 1.17%
      - 1.05%
      - 1.21%
-     - pending
+     - 1.21%
      - sign-off
    * - power at the workload
      -
@@ -235,7 +253,7 @@ top. Its partition is the B-stepping partition.
      - 168.8 mW
      - 34.0 mW
      - 174.1 mW
-     - pending
+     - 174.1 mW
      - sign-off (estimate)
    * - utilization, routed
      - 52% within half a point
@@ -243,7 +261,7 @@ top. Its partition is the B-stepping partition.
      - 51.88% over the L
      - 51.63%
      - 51.88% over the L
-     - pending
+     - 51.88% over the L
      - routed targets check
    * - die area
      - 11,100 to 11,700 um2 (partition), 138,000 to 148,000 um2 (top)
@@ -251,7 +269,7 @@ top. Its partition is the B-stepping partition.
      - 142,884
      - 11,453
      - 142,884
-     - pending
+     - 142,884
      - sign-off goal
    * - clock skew at the registers
      -
@@ -259,7 +277,7 @@ top. Its partition is the B-stepping partition.
      - 26.8 ps
      - 15.6 ps
      - 26.8 ps
-     - pending
+     - 26.8 ps
      - sign-off
    * - decode cycles, 512-bit candidate
      - at most 2,400
@@ -267,7 +285,7 @@ top. Its partition is the B-stepping partition.
      -
      - 2,008
      -
-     - pending
+     -
      - testbench ``bench_decode_cycles``
    * - cycles per candidate, sustained
      - at most 600
@@ -275,7 +293,7 @@ top. Its partition is the B-stepping partition.
      - 447
      -
      - 447
-     - pending
+     - 447
      - testbench ``bench_cycles_per_candidate``
    * - mutants caught (all, control)
      - 26 of 30, 14 of 20
@@ -283,7 +301,7 @@ top. Its partition is the B-stepping partition.
      - 27, 18
      - 28, 18
      - 27, 18
-     - pending
+     - 27, 19
      - sign-off ``mutants``
    * - DRC, LVS, routing
      - clean
@@ -291,7 +309,7 @@ top. Its partition is the B-stepping partition.
      - clean
      - clean
      - clean
-     - pending
+     - clean
      - sign-off
    * - equivalence
      - proved
@@ -299,8 +317,8 @@ top. Its partition is the B-stepping partition.
      - routed
      - round 1 to base
      - round 1 to base
-     - pending
-     - sign-off ``equiv``, ``rtl``; ``make equiv-place``, ``make equiv-b``
+     - proved against the patched synthesis and RTL
+     - sign-off ``equiv``, ``rtl``; ``make equiv-place``, ``make equiv-b``, ``make equiv-c``
 
 .. list-table:: list-8 derivative
    :header-rows: 1
@@ -464,7 +482,33 @@ The derivative's B-stepping top is not signed off by the sign-off command. Its r
 no cell, so ``frozen`` refuses to compare the layout with its identical start and the
 disturbance goal has no figure. Both stand as ``tool:`` rows in ``signoff/pending``.
 ``make eco-disturbance`` (no cell touched) and the equivalence of the round's database to the
-base stand in. Its release bars fail on the same two items.
+base stand in. Its release bars, run to the end once with sign-off 1.6d, passed 29 checks and
+failed on the same two items; the command still refuses an unchanged layout.
+
+The derivative after release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-l8`` was not run after the changes of release 1.3. No script that builds the
+derivative's layouts changed. The shared files that changed are the Makefile's sign-off and
+release recipes and its includes, the scan chain check (a spread setting that defaults to
+the rule it had), the equivalence include (a new definition) and the picture target in
+``l8.mk``. The derivative's layouts were not rebuilt to show them unchanged.
+
+C-stepping testbench
+~~~~~~~~~~~~~~~~~~~~
+
+A bench may have twelve runs at most, so the C-stepping's cases (ten searches through the
+wrap, a ``START`` on the first edge after ``DONE``, DCIs held across empty searches, resets
+of each domain alone and of both, and a ``START`` on the edge of a ``clk`` reset) run after
+the released cases of six runs, each from a reset of both domains. The expected number is
+taken from the bus: an RTL that both answered a ``START`` wrongly and stepped on it would
+agree with it, which the released ``START`` response checks cover. DCIs of two searches are
+told apart by order where their counts are known. The processor's rule that every DCI of a
+search is taken before the seventh search after it is stated, not checked, and the held-DCI
+cases use only DCIs that fit the queue. The patch also corrects, in its copy, the released
+testbench's clock-edge index, which can round two consecutive edges to one index; the
+released testbench is locked and keeps it, so its sweep offset checks can misfire. The
+C-stepping's bench was not run on netlists outside sign-off's gate-level check.
 
 Hold margin of the derivative partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

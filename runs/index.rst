@@ -504,6 +504,15 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - 21 cells added and 3 removed of 20,077 (0.12%)
+   * - clean sign-off run of release 1.3
+     - three revisions of the released block, commit 4fd6019
+     - GDS, sign-off of five configurations with record, own checks, hand-off views; release bars
+     - base 52.9 / 67.3, B 37.1 / 38.1, C 38.1 (partition / top)
+     - 0
+     - base 3.8 / 3.6, B 3.8 / 3.6, C 3.6
+     - 0
+     - 0
+     - base and B layouts identical to release 1.2's
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -545,3 +554,4 @@ both the router's checker and the kit's deck.
    2026-12-24-released-block-rebuilt
    2026-12-24-clean-signoff-2-1
    2026-12-25-eco-c-top-round1
+   2026-12-25-clean-signoff-1-3
