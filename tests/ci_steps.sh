@@ -28,7 +28,8 @@ while IFS='|' read -r name command; do
 
     start=$(date +%s)
     reason=$(listed_reason "$name" || true)
-    if bash -c "$command" >"$log_folder/$name.log" 2>&1; then
+    # a step reads nothing from the list of steps, which is this loop's input
+    if bash -c "$command" >"$log_folder/$name.log" 2>&1 </dev/null; then
         if [ -n "$reason" ]; then
             result="FAIL (listed as a miss but passed: take its row out)"
             failed=$((failed + 1))
