@@ -157,6 +157,14 @@ and an include), the scan chain check (a spread setting whose default is the one
 the equivalence include (a new definition) and the picture target in ``l8.mk``. The
 derivative's layouts were not rebuilt to show them unchanged.
 
+CI
+--
+
+``.ci/run`` on a fresh clone with an empty ``build/`` and ``HOME`` passed 18 of 18 steps in
+831 s at commit a2eee26, the C-stepping's lock, design and bench (27 s) among them. A first
+pass at f29bb8d reported 17 of 17: its last step read the rest of the list of steps from its
+input, so the C-stepping's step never ran. The runner now gives no step any input.
+
 Not checked
 -----------
 
