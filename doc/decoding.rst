@@ -33,6 +33,11 @@ that is not a multiple of ``S``, and a payload size outside 12 to 140 give candi
 unspecified content, and the search still ends. Since ``B`` is a multiple of ``S``, a
 candidate covers a set of whole resource blocks in every CORESET symbol.
 
+A DCI from a candidate of unspecified content, in any of the cases above, carries the
+candidate's tag and first CCE and one of its RNTIs with that RNTI's index, and ends with
+``dci_last``. Its payload is free, and for a size outside 12 to 140 so are its size field
+and its number of payload beats.
+
 The candidate's ``E = 108 L`` LLRs are read symbol by symbol, and within a symbol in
 increasing resource block order over all of its resource blocks, 18 LLRs a resource block
 (TS 38.211 section 7.3.2.5). Each is descrambled: its sign is inverted where the

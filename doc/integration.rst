@@ -457,8 +457,9 @@ Running a search
    the opener, because it is copied there.
 #. Let the demapper send the opener (a beat with symbol code 15) and the symbols of the
    slot from symbol 0 on, each starting with a new beat. The block drops the symbols of
-   the LTE control region itself. Once the last expected beat has arrived, ``llr_ready``
-   stays low until the search of that CORESET ends.
+   the LTE control region itself. The Interface chapter, section LLR ingest, gives the
+   edge at which the CORESET is complete and the cycles in which ``llr_ready`` is then
+   low.
 #. Write 1 to ``START`` in ``CONTROL``. The write may come before the CORESET's last
    beat. A response of SLVERR means that a search is running or the ``clk`` domain is in
    reset, and the write had no effect.

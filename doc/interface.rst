@@ -73,8 +73,10 @@ A reset of the ``axi_clk`` domain alone has these effects.
   started, and its DCIs are sent on ``dci_*`` as usual. If the search ends while the
   ``axi_clk`` domain is in reset, its done event is not seen, so ``DONE`` stays 0.
 * A CORESET being received goes on being received. Its geometry was copied at its opener.
-* An opener accepted while the domain is in reset, or later but before
-  ``CORESET_GEOMETRY`` is written again, finds ``N_RB`` = 0 and stores nothing.
+* An opener accepted after the first ``axi_clk`` edge at which the domain is in reset,
+  where the configuration registers take their reset values, or later but before
+  ``CORESET_GEOMETRY`` is written again, finds ``N_RB`` = 0 and stores nothing. An earlier
+  opener copies the geometry written before the reset.
 * In the C-stepping, the search number keeps its value, and DCIs waiting on ``dci_ready``
   keep theirs.
 
@@ -114,16 +116,18 @@ of a symbol is bit ``q`` of data resource element ``e`` of the CORESET's resourc
 LLRs that are ignored. A symbol of ``N_RB`` resource blocks takes
 ``W = ceil(18 N_RB / 10)`` beats.
 
-At an opener the ingest copies ``CORESET_GEOMETRY`` (``N_RB``, CORESET symbol count
-``S`` and first CORESET symbol ``F``, which is the length of the LTE control region) and
+At an opener the ingest copies ``CORESET_GEOMETRY`` (``N_RB``, CORESET symbol count ``S``
+and first CORESET symbol ``F``, which is the length of the LTE control region) and
 restarts its count. An opener that finds ``S`` = 0 or ``N_RB`` outside 6 to 275 stores
 nothing, and the beats that follow are dropped until the next opener. After an opener,
 beats with a symbol code below ``F`` lie in the LTE control region and are dropped, and so
-are beats with a code of ``F + S`` or more. The beats of symbol ``F + s`` are stored in order at words ``s W`` to ``s W + W - 1`` of the
-CORESET buffer. A beat beyond the ``W`` of its symbol is dropped. When ``S W`` beats have
-been stored, the CORESET is complete and ``llr_ready`` stays low until a search of that
-CORESET has ended. Beats that arrive before the first opener, or after a search has ended
-and before the next opener, are accepted and dropped. A new opener before the CORESET is
+are beats with a code of ``F + S`` or more. The beats of symbol ``F + s`` are stored in
+order at words ``s W`` to ``s W + W - 1`` of the CORESET buffer. A beat beyond the ``W``
+of its symbol is dropped. The CORESET is complete at the edge that accepts the last of its
+``S W`` beats. ``llr_ready`` is low in every cycle from that edge to the edge at which the
+search of that CORESET ends, which releases the CORESET, so a later ``START`` waits for
+the next one. Beats that arrive before the first opener, or after a search has ended and
+before the next opener, are accepted and dropped. A new opener before the CORESET is
 complete discards the beats stored so far and starts again.
 
 ``llr_ready`` is high in all other cycles outside reset, so the ingest accepts one beat
@@ -165,10 +169,11 @@ the order in which their decoders finished, which is not the candidate order. Th
 register holds one beat, so ``dci_valid`` is low for at least one cycle after each beat
 that is taken, and the port passes at most one beat every two cycles.
 
-The result queue holds four DCI beats and the output register one, and failed results
-take no room. A search ends only when the result of its last decode has entered the queue,
-so while ``dci_ready`` is held low a search whose DCIs need more than those five beats
-stalls, and ``DONE`` waits with it.
+The result queue holds four DCI beats and the output register one. A failed result takes
+no place in the queue, but like a passing one it is taken from its decoder only while the
+queue has a free place. A search ends only when the result of its last decode has entered
+the queue, so while ``dci_ready`` is held low a search stalls once the queue is full and
+another result, passing or failed, is due, and ``DONE`` waits with it.
 
 .. list-table:: DCI header beat
    :header-rows: 1
@@ -377,28 +382,34 @@ addresses read 0. Address bits 1 and 0 are ignored, and no address aliases anoth
      - ``STAT_SEARCH_CYCLES``
      - RO
      - 0
-     - ``clk`` cycles of the last search that ended, from the cycle in which candidate
-       extraction starts (the configuration copied and the CORESET complete) to the cycle
-       in which the search ends, both counted, saturating at 2^32 - 1
+     - ``clk`` cycles of the last search that ended, saturating at 2^32 - 1: from the
+       cycle that begins one ``clk`` edge after the later of the configuration copy (one
+       ``clk`` cycle after the ``START``'s write handshake) and the edge that accepts the
+       CORESET's last beat, to the cycle that ends at the edge at which the search ends,
+       both counted
    * - 0x08C
      - ``STAT_DECODE_MAX``
      - RO
      - 0
      - bits 11:0, most decode cycles that one candidate took in the last search that
-       ended
+       ended, 0 if the search decoded no candidate
 
 ``BUSY`` is high from a ``START`` that was accepted to the end of its search, and stays
 high until the search's done event has set ``DONE``, so a read never finds ``BUSY`` and
-``DONE`` both low after a search that ended normally.
-``CORESET_READY`` is high while a complete CORESET is stored. Both belong to the ``clk``
-domain, as do the ``STAT_*`` registers. ``DONE`` belongs to the ``axi_clk`` domain. It is
+``DONE`` both low after a search that ended normally. When a reset of the ``axi_clk``
+domain loses the done event, ``BUSY`` falls as it would have with the event, and ``DONE``
+stays 0. ``CORESET_READY`` is set at the edge that accepts a CORESET's last beat and
+cleared at the edge at which its search ends. Both belong to the ``clk`` domain, as do the
+``STAT_*`` registers. ``DONE`` belongs to the ``axi_clk`` domain. It is
 set by the done event that the ``clk`` domain raises when a search ends, and cleared by
 the next accepted ``START`` and by a reset of the ``axi_clk`` domain.
 
 ``START`` is taken from byte lane 0, so a write without ``s_axi_wstrb[0]`` does nothing
 and is answered with OKAY. A write to ``CONTROL`` with ``START`` set is accepted, with
 OKAY, when the ``clk`` domain is out of reset and ``BUSY`` is low. It is refused with
-SLVERR, and has no effect, while ``BUSY`` is high or the ``clk`` domain is in reset. An
+SLVERR, and has no effect, while ``BUSY`` is high or the ``clk`` domain is in reset. Both
+conditions are judged as a read at the handshake's edge would find them, so a ``START``
+whose handshake is at the edge at which the ``clk`` domain leaves reset is refused. An
 accepted ``START`` makes the ``clk`` domain copy every configuration register one ``clk``
 cycle after the write handshake. From the first read whose handshake comes after that of
 the ``START``, ``BUSY`` reads 1 and ``DONE`` 0 until the search ends.
@@ -631,18 +642,20 @@ decoder. The cases that involve a reset are given in `Clocks and resets`_.
        ends. ``BUSY`` falls and ``DONE`` rises together at the next ``axi_clk`` edge, so a
        read that finds ``DONE`` at 1 also finds the ``STAT_*`` of that search.
    * - A candidate ready for dispatch while decoders are busy
-     - The dispatcher sends each whole candidate to a decoder whose ``cand_ready`` was high
-       in the cycle before, searching in round-robin order from the decoder after the last
-       one chosen. A decoder keeps ``cand_ready`` high while its input queue has room, also
-       while both of its halves hold candidates, so a candidate can wait there for the end
-       of that decoder's decode while another decoder is idle.
+     - The dispatcher sends each whole candidate to a decoder whose ``cand_ready`` was
+       high in the cycle before, searching in round-robin order from the decoder after the
+       last one chosen (decoder 0 after a reset of the ``clk`` domain). A decoder keeps
+       ``cand_ready`` high while its input queue has room, also while both of its halves
+       hold candidates, so a candidate can wait there for the end of that decoder's decode
+       while another decoder is idle.
    * - A candidate beat arriving while the partition finishes a decode
      - The beat loads the free half, and the finishing decode releases the other, so the
        two do not interact and their order is free.
    * - Results of several decoders waiting at once
      - The result queue takes one whole result at a time, in round-robin order from the
-       decoder after the last one served. DCIs leave in the order in which their results
-       were taken, and the header names the decoder.
+       decoder after the last one served (decoder 0 after a reset of the ``clk`` domain).
+       DCIs leave in the order in which their results were taken, and the header names the
+       decoder.
    * - The result queue filling while it sends a beat
      - Both happen in the same cycle. When the queue is full it takes no beat in that
        cycle, and the waiting beat enters in the next one. No beat is lost or repeated.

@@ -139,14 +139,15 @@ further logic.
 Ingest
 ~~~~~~
 
-``llr_ingest`` takes one beat per ``clk`` cycle into its port register. In the next cycle
-it checks the beat's symbol code against the geometry that it copied at the last opener,
-and either drops the beat or writes it to the next word of its symbol. Because each
+``llr_ingest`` takes one beat per ``clk`` cycle. It checks a beat's symbol code, in the
+cycle in which the beat is offered, against the geometry that it copied at the last
+opener, and at the edge that accepts the beat it either drops the beat or registers it
+with the next word of its symbol, which the buffer writes at the next edge. Because each
 symbol starts a new beat, symbol ``F + s`` of a CORESET of ``N_RB`` resource blocks
 occupies words ``s W`` to ``s W + W - 1`` with ``W = ceil(1.8 N_RB)``. Word ``w`` is in
 bank ``w mod 8`` at row ``floor(w / 8)``, so consecutive words go to consecutive banks.
-After the last expected beat, ``llr_ready`` stays low until the search of that CORESET
-ends. The opener and the rules for beats outside the CORESET are given in the Interface
+The opener, the rules for beats outside the CORESET, the edge at which the CORESET is
+complete and the cycles in which ``llr_ready`` is then low are given in the Interface
 chapter, section LLR ingest.
 
 Extractor
@@ -225,7 +226,8 @@ one every other cycle, which is ample for a result of at most four beats a decod
 
 ``result_queue`` takes results from the four decoders in round-robin order, counts them
 for the ``STAT_*`` registers and keeps the passing ones in a flip-flop FIFO. Failed results
-are counted and dropped. The path from the queue to the DCI pins on the south edge is
+are counted and dropped. The Interface chapter, section DCI output, gives when a result,
+passing or failed, is taken. The path from the queue to the DCI pins on the south edge is
 registered once more. DCIs leave in the order in which their decoders finished, and the
 header carries the candidate's tag.
 
