@@ -18,7 +18,7 @@ pdcch_blind_decoder_b,bench_decode_cycles,2009
 pdcch_blind_decoder_b,cell_area_um2,3277.45
 pdcch_blind_decoder_b,core_area_um2,141256
 pdcch_blind_decoder_b,die_area_um2,142884
-pdcch_blind_decoder_b,eco_disturbance_pct,0.0131816
+pdcch_blind_decoder_b,eco_disturbance_pct,0.0149425
 pdcch_blind_decoder_b,excepted_endpoints,0
 pdcch_blind_decoder_b,exceptions,2
 pdcch_blind_decoder_b,hold_slack_ns,0.003603
@@ -88,7 +88,7 @@ polar_list_decoder_b,bench_decode_cycles,2008
 polar_list_decoder_b,cell_area_um2,4170.7
 polar_list_decoder_b,core_area_um2,10987.5
 polar_list_decoder_b,die_area_um2,11453.5
-polar_list_decoder_b,eco_disturbance_pct,0.725973
+polar_list_decoder_b,eco_disturbance_pct,0.739934
 polar_list_decoder_b,excepted_endpoints,0
 polar_list_decoder_b,exceptions,2
 polar_list_decoder_b,hold_slack_ns,0.003822

@@ -32,12 +32,12 @@ max = 1.25
 figure = "period_axi_clk_ns"
 max = 2.5
 
-# cells added, resized or Vt-swapped and moved over all rounds, as a share of the 22,759 cells
+# cells added, resized or Vt-swapped and moved over all rounds, as a share of the 20,077 cells
 # of the base routed top (taps, fill and macros aside); the project's count by class is the
 # exact figure, this one counts a cell once for each kind of change
 [[goal]]
 figure = "eco_disturbance_pct"
-value = "100 * (cells_added + cells_resized + cells_moved) / 22759"
+value = "100 * (cells_added + cells_resized + cells_moved) / 20077"
 max = 6
 
 [[mode]]

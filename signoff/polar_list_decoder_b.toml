@@ -21,12 +21,12 @@ reason = "timing ECO of the B-stepping on the base routed database"
 figure = "period_ns"
 max = 1.25
 
-# cells added, resized or Vt-swapped and moved over all rounds, as a share of the 27,136 cells
+# cells added, resized or Vt-swapped and moved over all rounds, as a share of the 26,624 cells
 # of the base routed partition (taps, fill and macros aside); the project's count by class is
 # the exact figure, this one counts a cell once for each kind of change
 [[goal]]
 figure = "eco_disturbance_pct"
-value = "100 * (cells_added + cells_resized + cells_moved) / 27136"
+value = "100 * (cells_added + cells_resized + cells_moved) / 26624"
 max = 6
 
 # port budgets: the top keeps 60% of the period for its side of every stream port
