@@ -513,6 +513,15 @@ the macros' typical-only views is an estimate.
      - 0
      - 0
      - base and B layouts identical to release 1.2's
+   * - B-stepping disturbance goals over the release 1.2 bases
+     - both B-stepping levels rebuilt at commit ae8abe5
+     - GDS, sign-off with release bars of the two B-stepping configurations
+     - 37.1 / 38.1 (partition / top)
+     - 0
+     - 3.8 / 3.6
+     - 0
+     - 0
+     - 197 of 26,624 (0.740%) and 3 of 20,077 (0.0149%) by the goal
 
 Hold figures of the placement rows come before the clock tree and before hold repair.
 "Functional" is the same placement timed with ``scan_en`` held at 0, as the functional
@@ -555,3 +564,4 @@ both the router's checker and the kit's deck.
    2026-12-24-clean-signoff-2-1
    2026-12-25-eco-c-top-round1
    2026-12-25-clean-signoff-1-3
+   2026-12-25-disturbance-base
